@@ -13,6 +13,7 @@ export TMPDIR ?= /tmp
 all: ci
 
 include flow/flow.mk
+include flow/backend.mk
 
 # project checks that CI runs at every landing
 ci: lock bench test-units lane-gpl early check-floorplan
@@ -24,10 +25,10 @@ bench: bench-top bench-lane
 
 # the bench and its mutants, at each level
 bench-top:
-	signoff run signoff/equ_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/equ_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
 
 bench-lane:
-	signoff run signoff/equ_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lane_bench
+	signoff run signoff/equ_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lane_bench
 
 # constraints and taps before routing, every level
 early: lane-gpl top-synth
@@ -64,3 +65,46 @@ clean:
 bumps: top-floorplan
 	GEN_BUMPS="-odb $(TOP_FLOORPLAN_ODB) -region {297.0 38.07 594.0 320.76}" \
 	  openroad -exit -no_splash scripts/gen_bumps.tcl
+
+# Checks on the routed layouts, after the whole sign-off runs of both levels
+#
+# The chain lists come from the stitching stages: the lane's is read back from
+# its placed database, the top's is written by its stitcher. The shift
+# simulations then flush patterns through the final netlists.
+POST := $(BUILD)/post
+LANE_CHAINS := $(POST)/equ_lane.chains
+TOP_CHAINS := $(TOP_BUILD)/place/scan_chains.txt
+LANE_FINAL_V := $(LANE_FINAL)/equ_lane.v
+TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
+# lane n's chains are top chains 5 + 4 n to 8 + 4 n
+LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shell echo $$((5 + 4 * $(n)))))
+
+.PHONY: post scan-chains scan-sim reset-x flat-timing vt-util
+
+post: scan-sim reset-x flat-timing vt-util
+
+scan-chains: lane-place
+	mkdir -p $(POST)
+	ODB=$(LANE_GPL_ODB) CHAINS=$(LANE_CHAINS) openroad -no_init -no_splash -exit scripts/scan_chain_list.tcl
+
+scan-sim: scan-chains lane-final top-final
+	scripts/scan_shift_sim.sh equ_lane $(POST)/scan_lane $(LANE_FINAL_V) -- $(LANE_CHAINS)
+	scripts/scan_shift_sim.sh equ_top $(POST)/scan_top $(TOP_FINAL_V) $(LANE_FINAL_V) -- $(TOP_CHAINS) $(LANE_CHAIN_SPECS)
+
+reset-x: lane-final top-final
+	scripts/reset_x_sim.sh lane $(POST)/reset_x_lane $(LANE_FINAL_V)
+	scripts/reset_x_sim.sh top $(POST)/reset_x_top $(TOP_FINAL_V) $(LANE_FINAL_V)
+
+# every mode and corner, on the netlists and parasitics of the sign-off runs
+flat-timing:
+	mkdir -p $(POST)/flat
+	failed=0; for mode in func800 func400 shift; do for corner in slow fast; do \
+	  log=$(POST)/flat/$${mode}_$${corner}.log; \
+	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD)) MODE=$$mode CORNER=$$corner \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep "^flat_timing" $$log || tail -5 $$log; done; done; \
+	echo "flat timing: $$failed of 6 runs failed"; [ $$failed -eq 0 ]
+
+vt-util: lane-final top-final
+	ODB=$(LANE_FINAL)/equ_lane.odb UTIL_TARGET=54 UTIL_TOLERANCE=6 openroad -no_init -no_splash -exit scripts/check_vt_util.tcl
+	ODB=$(TOP_FINAL)/equ_top.odb openroad -no_init -no_splash -exit scripts/check_vt_util.tcl

@@ -32,10 +32,12 @@
     "files": [
       "rtl/equ_clock_gate.sv",
       "rtl/equ_clamp.sv",
+      "rtl/equ_clamp_en.sv",
       "rtl/equ_sync.sv",
       "rtl/equ_reset_sync.sv",
       "rtl/equ_lane_link.sv",
       "rtl/equ_pool_mult.sv",
+      "rtl/equ_pool_hold.sv",
       "rtl/equ_pool.sv",
       "rtl/equ_seq.sv",
       "rtl/equ_ctl_decode.sv",

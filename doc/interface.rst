@@ -49,7 +49,7 @@ What each reset does alone:
 
 * ``rst_dsp_n`` resets every ``clk_dsp`` register of the top and, through their
   ``rst_n``, all eight lanes. The clamps close at once (asynchronous set of the
-  clamp enable) and stay closed until the power sequence opens them again.
+  clamp enables) and stay closed until the power sequence opens them again.
   Lanes 0 to 3 restart and sweep their taps. Lanes 4 to 7 return to ISOLATED
   and are brought up again if ``up_ok`` is seen. The clk_pm side keeps
   ``pm_iso_ack`` at its last value while the reset lasts.

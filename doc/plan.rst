@@ -38,8 +38,9 @@ Levels and clocks
 ``clk_dsp`` runs at 1.0 GHz in ``func800``, ``func400`` and ``func``, and at
 100 MHz in ``shift``. ``clk_pm`` runs at 100 MHz and is asynchronous to
 ``clk_dsp``. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Every
-register uses a synchronous reset, except the two reset synchronizers and the
-clamp enable, because no ASAP7 scan flop has an asynchronous reset.
+register uses a synchronous reset, except the three reset synchronizers and
+the copies of the clamp enable, because no ASAP7 scan flop has an
+asynchronous reset.
 
 Lane units
 ----------
@@ -182,7 +183,11 @@ Top units
    * - pool and smoother
      - ``equ_pool``
      - Active set, period tag, reports, sweep, band fit, smoother, and the
-       lanes' model beats.
+       lanes' model beats. The sweep decision reads a registered timeout flag,
+       compared one cycle ahead from the next values of the timer and of
+       ``POOL_TIMEOUT``. A model beat is served in two stages (select and odd
+       multiples of the slope, then each lane's sum and saturation), started
+       from the sequencer's next beat number.
    * - sequencer
      - ``equ_seq``
      - The only driver of ``cmd_*``: model beats and tags first, then
@@ -197,9 +202,11 @@ Top units
      - clk_pm registers and encoded state, synchronizers both ways, and the
        clk_dsp state machine of lanes 4 to 7.
    * - clamps
-     - ``equ_clamp``
+     - ``equ_clamp``, ``equ_clamp_en`` (8)
      - Kit AND gates on every output of lanes 4 to 7 and on their
-       ``bin_valid``, in always-on rows under the lanes.
+       ``bin_valid``, in always-on rows north and south of the lanes, one
+       copy of the clamp enable beside each of the eight groups of gates, and
+       the copies' own reset synchronizer.
    * - clock gates
      - ``equ_clock_gate``
      - One kit ICG per lane. Lanes 4 to 7 are enabled by the power state
@@ -251,16 +258,33 @@ The block has two supplies and one ground. VDD feeds the top and lanes 0 to
 3, VDDS feeds lanes 4 to 7 and is switched by the board, and VSS is common.
 There are no power switches and no level shifters, because both rails are at
 the same voltage and the switch is off chip. Isolation uses the RTL's own
-clamps: kit AND gates in always-on rows under region R, enabled by the clamp
-enable flop of ``equ_pm_hs``. They hold every output of lanes 4 to 7 at 0, and
-also gate each switched lane's ``bin_valid`` so that the lane and the
-equalizer see the same transfers while the clamps are closed.
+clamps: kit AND gates in always-on rows next to the lanes' pins, outside
+region R. They hold every output of lanes 4 to 7 at 0, and also gate each
+switched lane's ``bin_valid``, so that the lane and the equalizer see the same
+transfers while the clamps are closed.
 
-The clamp enable is set asynchronously by the clk_dsp reset synchronizer, so
-the clamps are closed from power-on and through every reset of clk_dsp. It is
-not a scan flop, and it keeps its value while ``test_mode`` is 1, so scan
-shift and capture never open or close the clamps. Scan test therefore runs
-with VDDS on and the lanes brought up before ``test_mode`` rises.
+The clamp enable is kept in eight copies (``equ_clamp_en``), one beside each
+group of gates: north of each switched lane (``bin_ready``, ``tap_*`` and
+``bin_valid``) and south of it (``sum_*`` and ``scan_out``). The state machine
+of ``equ_pm_hs`` gives two registered flags, ACTIVE and DRAIN, and each copy
+reads the summary busy bits (link, pool and the lane's ``sum_valid``) itself.
+A south copy passes in the cycle after the state was ACTIVE, or DRAIN with a
+summary beat in flight: it opens in the second cycle of ACTIVE and closes in
+the cycle in which the state enters CLAMP. A north copy lies a die height
+from the busy bits and takes its inputs through one register, so it opens in
+the third cycle of ACTIVE and closes in the first cycle of ISOLATED. Neither
+lag changes a transfer: the opening lags while every bin and output of the
+lane is clamped, and the lanes keep their clock and leave reset only after
+CLAMP, so a bin that a north group passes in CLAMP still reaches the lane at
+its last clock edge.
+
+Every copy is set asynchronously by a clk_dsp reset synchronizer of its own
+(``u_rst_clamp``), so the clamps are closed from power-on and through every
+reset of clk_dsp. It may release one cycle apart from the top's reset; the
+state is ISOLATED then, so the clamps stay closed either way. No copy is a
+scan flop, and each keeps its value while ``test_mode`` is 1, so scan shift
+and capture never open or close the clamps. Scan test therefore runs with
+VDDS on and the lanes brought up before ``test_mode`` rises.
 
 Handshake sequence
 ~~~~~~~~~~~~~~~~~~

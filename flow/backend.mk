@@ -2,11 +2,13 @@
 
 BACKEND_TCL := $(addprefix $(REPO_ROOT)/flow/common/,backend.tcl checks.tcl)
 LANE_CTS_ODB := $(LANE_BUILD)/cts/equ_lane.odb
+LANE_GLOBAL_ODB := $(LANE_BUILD)/route/equ_lane_global.odb
 LANE_ROUTE_ODB := $(LANE_BUILD)/route/equ_lane.odb
+LANE_ECO_ODB := $(LANE_BUILD)/route/equ_lane_eco.odb
 LANE_FINAL := $(LANE_BUILD)/final
 LANE_ROUTED_VIEWS := $(LANE_BUILD)/views_routed
 
-.PHONY: lane-cts lane-route lane-final lane-views
+.PHONY: lane-cts lane-route lane-detail lane-eco lane-final lane-views
 
 lane-cts: lane-place
 	$(STAGE) lane-cts $(LANE_BUILD)/cts/stamp \
@@ -20,9 +22,19 @@ lane-route: lane-cts
 	  sh -c "mkdir -p $(LANE_BUILD)/route && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(LANE_BUILD)/route/route.log $(REPO_ROOT)/flow/lane/route.tcl"
 
-lane-final: lane-route
+lane-detail: lane-route
+	$(STAGE) lane-detail $(LANE_BUILD)/route/detail_stamp \
+	  $(LANE_GLOBAL_ODB) $(BACKEND_TCL) $(REPO_ROOT)/flow/lane/detail.tcl -- \
+	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(LANE_BUILD)/route/detail.log $(REPO_ROOT)/flow/lane/detail.tcl"
+
+lane-eco: lane-detail
+	$(STAGE) lane-eco $(LANE_BUILD)/route/eco_stamp \
+	  $(LANE_ROUTE_ODB) $(LANE_SDC) $(BACKEND_TCL) $(REPO_ROOT)/flow/lane/eco.tcl -- \
+	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(LANE_BUILD)/route/eco.log $(REPO_ROOT)/flow/lane/eco.tcl"
+
+lane-final: lane-eco
 	$(STAGE) lane-final $(LANE_FINAL)/stamp \
-	  $(LANE_ROUTE_ODB) $(LANE_SDC) $(BACKEND_TCL) $(REPO_ROOT)/flow/lane/final.tcl -- \
+	  $(LANE_ECO_ODB) $(LANE_SDC) $(BACKEND_TCL) $(REPO_ROOT)/flow/lane/final.tcl -- \
 	  sh -c "mkdir -p $(LANE_FINAL) && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(LANE_FINAL)/final.log $(REPO_ROOT)/flow/lane/final.tcl"
 
@@ -33,3 +45,31 @@ lane-views: lane-final
 	  sh -c "mkdir -p $(LANE_ROUTED_VIEWS) && for corner in slow typical fast; do \
 	    $(FLOW_ENV) VIEW_CORNER=\$$corner $(OPENROAD) -log $(LANE_ROUTED_VIEWS)/views_\$$corner.log \
 	      $(REPO_ROOT)/flow/lane/views.tcl || exit 1; done"
+
+# Top back end, on the lane's routed views
+
+TOP_CTS_ODB := $(TOP_BUILD)/cts/equ_top.odb
+TOP_ROUTE_ODB := $(TOP_BUILD)/route/equ_top.odb
+TOP_FINAL := $(TOP_BUILD)/final
+LANE_ROUTED_LIBS := $(addprefix $(LANE_ROUTED_VIEWS)/equ_lane_,slow.lib fast.lib)
+
+.PHONY: top-cts top-route top-final
+
+top-cts: top-place lane-views
+	$(STAGE) top-cts $(TOP_BUILD)/cts/stamp \
+	  $(TOP_GPL_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(KIT_BUILD)/fakeregfile_64x64.lib $(REPO_ROOT)/flow/top/cts.tcl -- \
+	  sh -c "mkdir -p $(TOP_BUILD)/cts && \
+	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/cts/cts.log $(REPO_ROOT)/flow/top/cts.tcl"
+
+top-route: top-cts
+	$(STAGE) top-route $(TOP_BUILD)/route/stamp \
+	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl -- \
+	  sh -c "mkdir -p $(TOP_BUILD)/route && \
+	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/route.log $(REPO_ROOT)/flow/top/route.tcl"
+
+top-final: top-route lane-final
+	$(STAGE) top-final $(TOP_FINAL)/stamp \
+	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(LANE_FINAL)/equ_lane.gds \
+	  $(LANE_ROUTED_VIEWS)/equ_lane.lef $(REPO_ROOT)/flow/top/final.tcl -- \
+	  sh -c "mkdir -p $(TOP_FINAL) && \
+	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_FINAL)/final.log $(REPO_ROOT)/flow/top/final.tcl"

@@ -11,11 +11,14 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # The platform overwrites DONT_USE_CELLS, so it is set on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-NUM_CORES := 4
+NUM_CORES := 8
+# Synthesis keeps its own count, so that a change of the back end's count
+# does not redo it.
+SYNTH_CORES := 4
 STAGE := $(REPO_ROOT)/flow/common/stage.sh
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
-  REPO_ROOT=$(REPO_ROOT) BUILD_ROOT=$(BUILD_ROOT) NUM_CORES=$(NUM_CORES) \
+  REPO_ROOT=$(REPO_ROOT) BUILD_ROOT=$(BUILD_ROOT) NUM_CORES=$(SYNTH_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_ENV = REPO_ROOT=$(REPO_ROOT) BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
@@ -23,8 +26,8 @@ FLOW_ENV = REPO_ROOT=$(REPO_ROOT) BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME
 LANE_SOURCES ?= $(addprefix $(REPO_ROOT)/rtl/,equ_pkg.sv equ_sram_64x64.sv equ_divider.sv \
   equ_cmul.sv equ_ingress.sv equ_grad.sv equ_pilot_corr.sv equ_reducer.sv \
   equ_reseed_cmul.sv equ_reseed.sv equ_lane_ctrl.sv equ_lane.sv)
-TOP_SOURCES ?= $(addprefix $(REPO_ROOT)/rtl/,equ_pkg.sv equ_clock_gate.sv equ_clamp.sv \
-  equ_sync.sv equ_reset_sync.sv equ_lane_link.sv equ_pool_mult.sv equ_pool.sv equ_seq.sv \
+TOP_SOURCES ?= $(addprefix $(REPO_ROOT)/rtl/,equ_pkg.sv equ_clock_gate.sv equ_clamp.sv equ_clamp_en.sv \
+  equ_sync.sv equ_reset_sync.sv equ_lane_link.sv equ_pool_mult.sv equ_pool_hold.sv equ_pool.sv equ_seq.sv \
   equ_ctl_decode.sv equ_pm_hs.sv equ_top.sv)
 LANE_SDC := $(addprefix $(REPO_ROOT)/sdc/,equ_lane_func.sdc equ_lane_shift.sdc equ_lane_ports.sdc)
 TOP_SDC := $(addprefix $(REPO_ROOT)/sdc/,equ_top_func800.sdc equ_top_func400.sdc equ_top_shift.sdc equ_top_common.sdc)
@@ -115,7 +118,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(STAGE) top-place $(TOP_BUILD)/place/stamp \
-	  $(TOP_FLOORPLAN_ODB) $(TOP_SDC) $(COMMON_TCL) $(LANE_VIEWS)/equ_lane_slow.lib $(REPO_ROOT)/flow/top/place.tcl -- \
+	  $(TOP_FLOORPLAN_ODB) $(TOP_SDC) $(COMMON_TCL) $(REPO_ROOT)/flow/common/scan_stitch.tcl $(LANE_VIEWS)/equ_lane_slow.lib $(REPO_ROOT)/flow/top/place.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/place && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/place/place.log $(REPO_ROOT)/flow/top/place.tcl && \
 	    for mode in func800 func400; do \

@@ -7,7 +7,7 @@ module equ_ctl_decode (
   input  logic         ctl_eop,
   input  logic [31:0]  ctl_data,
   output logic [2:0]   cfg_alpha_shift,
-  output logic [7:0]   cfg_pool_timeout,
+  output logic [7:0]   cfg_pool_timeout_next,
   output logic [143:0] lane_shadow,
   output logic         queue_valid,
   output logic         queue_apply,
@@ -191,18 +191,34 @@ module equ_ctl_decode (
     end
   end
 
+  // POOL_TIMEOUT
+  //
+  // The pool takes the register's next value, so that it can compare its
+  // timer against the value of the next cycle and register the result.
+  logic [7:0] cfg_pool_timeout;
+
+  always_comb begin
+    if (!rst_n) begin
+      cfg_pool_timeout_next = RST_POOL_TIMEOUT;
+    end else if (commit && staged_top_written[1]) begin
+      cfg_pool_timeout_next = staged_timeout;
+    end else begin
+      cfg_pool_timeout_next = cfg_pool_timeout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_pool_timeout <= cfg_pool_timeout_next;
+  end
+
   // commit the top registers and the lane shadows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_alpha_shift  <= RST_ALPHA_SHIFT;
-      cfg_pool_timeout <= RST_POOL_TIMEOUT;
       shadow           <= CONFIG_RESET;
     end else if (commit) begin
       if (staged_top_written[0]) begin
         cfg_alpha_shift <= staged_alpha;
-      end
-      if (staged_top_written[1]) begin
-        cfg_pool_timeout <= staged_timeout;
       end
       if (staged_written[REG_MU_SHIFT[2:0]]) begin
         shadow.mu_shift <= staged.mu_shift;

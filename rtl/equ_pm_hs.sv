@@ -14,7 +14,8 @@ module equ_pm_hs (
   output logic lanes_open,
   output logic lanes_clk_en,
   output logic lanes_rst_n,
-  output logic clamp_pass
+  output logic clamp_open_active,
+  output logic clamp_open_drain
 );
 
   import equ_pkg::*;
@@ -48,7 +49,6 @@ module equ_pm_hs (
   logic [5:0]   step_count;
   logic         ack_flag;
   logic         dsp_ready;
-  logic         clamp_on;
 
   // clk_pm side
 
@@ -197,17 +197,25 @@ module equ_pm_hs (
     end
   end
 
-  // The clamp enable is a non-scan flop set asynchronously by the reset, so
-  // the clamps close before any clock edge. It holds through scan test.
-  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
+  // State flags of the clamp enables
+  //
+  // The clamps are open in ACTIVE and, while a summary beat is in flight, in
+  // DRAIN. The clamp enable registers themselves (equ_clamp_en) sit beside
+  // the clamp gates and read the busy bits directly. Each takes these two
+  // flags, registered here so that only a wire lies between them and the
+  // copies. A copy therefore opens in the second cycle of ACTIVE, one cycle
+  // after the state, which no transfer can see: the lanes' bins and outputs
+  // are all clamped in that cycle. It closes in the cycle in which the state
+  // enters CLAMP, the only transition that closes the clamps.
+  always_ff @(posedge clk_dsp) begin
     if (!rst_dsp_n) begin
-      clamp_on <= 1'b1;
-    end else if (!test_mode) begin
-      clamp_on <= !(state_next == ACTIVE || state_next == DRAIN);
+      clamp_open_active <= 1'b0;
+      clamp_open_drain  <= 1'b0;
+    end else begin
+      clamp_open_active <= state_next == ACTIVE;
+      clamp_open_drain  <= state_next == DRAIN;
     end
   end
-
-  assign clamp_pass  = !clamp_on;
   assign lanes_rst_n = !(state == ISOLATED || state == UP_RESET);
   assign lanes_up    = state == UP_REPLAY || state == UP_CHECK || state == ACTIVE;
   assign lanes_open  = state == ACTIVE;

@@ -8,8 +8,8 @@ module equ_pool (
   input  logic [511:0] link_sum_data,
   input  logic [7:0]   lane_open,
   input  logic [2:0]   cfg_alpha_shift,
-  input  logic [7:0]   cfg_pool_timeout,
-  input  logic [1:0]   beat_sel,
+  input  logic [7:0]   cfg_pool_timeout_next,
+  input  logic [1:0]   beat_next,
   output logic [7:0]   active,
   output logic [1:0]   period_tag,
   output logic         sweep_done,
@@ -52,13 +52,16 @@ module equ_pool (
   logic [7:0]  reported;
   logic [7:4]  joined;
   logic [7:0]  timer;
-  logic [7:0]  timeout;
+  logic [7:0]  timeout_next;
+  logic        expired;
   logic        sweeping;
   logic [4:0]  step;
   logic        sweep_start;
   logic        sweep_empty;
   logic        sweep_finish;
-  logic        hold;
+  logic        timer_running;
+  logic [7:0]  waiting;
+  logic [7:0]  counted_idle;
   logic [7:0]  written;
   logic [7:0]  completed;
   logic [7:0]  counted;
@@ -69,13 +72,20 @@ module equ_pool (
   assign period_tag = tag;
 
   // decide when to sweep
-  assign timeout      = (cfg_pool_timeout == 8'd0 || cfg_pool_timeout > 8'd128) ? 8'd128 : cfg_pool_timeout;
-  assign sweep_start  = !sweeping && timer != 8'd0 && ((active & ~reported) == 8'd0 || timer >= timeout);
+  //
+  // expired is timer >= timeout, registered from both values' next ones, so
+  // that the start decision, which stops every report store, comes straight
+  // from registers.
+  assign timeout_next = (cfg_pool_timeout_next == 8'd0 || cfg_pool_timeout_next > 8'd128) ? 8'd128 : cfg_pool_timeout_next;
+  assign sweep_start  = !sweeping && timer_running && (waiting == 8'd0 || expired);
   assign sweep_empty  = sweep_start && reported == 8'd0;
   assign sweep_finish = sweeping && step == LAST_STEP;
 
   // The reporting set is frozen from the start cycle to the end of the sweep.
-  assign hold = sweeping || sweep_start;
+  // Each lane's store takes this hold (sweeping || sweep_start) from a copy
+  // of the decision beside it (equ_pool_hold).
+  assign timer_running = timer != 8'd0;
+  assign waiting       = active & ~reported;
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
     logic        valid;
@@ -85,6 +95,7 @@ module equ_pool (
     logic [1:0]  beat_count;
     logic        current;
     logic        has_report;
+    logic        lane_hold;
 
     logic signed [15:0] slot [16];
 
@@ -93,9 +104,21 @@ module equ_pool (
     assign lane_tag = link_sum_tag[2*l +: 2];
     assign data     = link_sum_data[64*l +: 64];
 
-    assign written[l]   = valid && lane_tag == tag && !hold;
+    equ_pool_hold u_hold (
+      .sweeping      (sweeping),
+      .timer_running (timer_running),
+      .expired       (expired),
+      .waiting       (waiting),
+      .hold          (lane_hold)
+    );
+
+    assign written[l]   = valid && lane_tag == tag && !lane_hold;
     assign completed[l] = valid && beat == 2'd3 && beat_count == 2'd3;
     assign counted[l]   = completed[l] && written[l] && current && lane_open[l];
+
+    // The count as the idle timer sees it. The timer starts only while it
+    // stands at 0, when no sweep can start, so the hold is sweeping alone.
+    assign counted_idle[l] = completed[l] && valid && lane_tag == tag && !sweeping && current && lane_open[l];
     assign sum_busy[l]  = beat_count != 2'd0;
 
     // A lane that closes in the start cycle is left out of the count here and
@@ -194,14 +217,23 @@ module equ_pool (
   end
 
   // count from the first report
-  always_ff @(posedge clk) begin
+  logic [7:0] timer_next;
+
+  always_comb begin
     if (!rst_n || sweep_start) begin
-      timer <= 8'd0;
+      timer_next = 8'd0;
     end else if (timer != 8'd0) begin
-      timer <= timer + 8'd1;
-    end else if (counted != 8'd0) begin
-      timer <= 8'd1;
+      timer_next = timer + 8'd1;
+    end else if (counted_idle != 8'd0) begin
+      timer_next = 8'd1;
+    end else begin
+      timer_next = 8'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    timer   <= timer_next;
+    expired <= timer_next >= timeout_next;
   end
 
   // count the reporting set and look up inv(n)
@@ -396,6 +428,12 @@ module equ_pool (
   end
 
   // build the model beats of every lane
+  //
+  // The beat is served in two stages. The first takes the beat to serve in
+  // the next cycle, selects its centre or slope and forms the slope's odd
+  // multiples; the second adds them for each lane and saturates. model_beats
+  // therefore holds, in each cycle, the beat that beat_next named two cycles
+  // before.
   logic signed [15:0] base     [4];
   logic signed [18:0] multiple [4][4];
   logic [511:0]       model_next;
@@ -407,16 +445,18 @@ module equ_pool (
     logic signed [15:0] slope;
     logic signed [18:0] lane_slope;
 
-    assign centre     = beat_sel[0] ? model[4 + f] : model[f];
-    assign slope      = beat_sel[0] ? model[12 + f] : model[8 + f];
-    assign base[f]    = beat_sel[1] ? slope : centre;
-    assign lane_slope = beat_sel[1] ? 19'sd0 : 19'(slope);
+    assign centre     = beat_next[0] ? model[4 + f] : model[f];
+    assign slope      = beat_next[0] ? model[12 + f] : model[8 + f];
+    assign lane_slope = beat_next[1] ? 19'sd0 : 19'(slope);
 
     // multiply the slope by 1, 3, 5 and 7
-    assign multiple[f][0] = lane_slope;
-    assign multiple[f][1] = (lane_slope <<< 1) + lane_slope;
-    assign multiple[f][2] = (lane_slope <<< 2) + lane_slope;
-    assign multiple[f][3] = (lane_slope <<< 3) - lane_slope;
+    always_ff @(posedge clk) begin
+      base[f]        <= beat_next[1] ? slope : centre;
+      multiple[f][0] <= lane_slope;
+      multiple[f][1] <= (lane_slope <<< 1) + lane_slope;
+      multiple[f][2] <= (lane_slope <<< 2) + lane_slope;
+      multiple[f][3] <= (lane_slope <<< 3) - lane_slope;
+    end
   end
 
   for (genvar l = 0; l < 8; l++) begin : g_serve

@@ -6,7 +6,7 @@ module equ_seq (
   input  logic         sweep_skip,
   input  logic [1:0]   period_tag,
   input  logic [511:0] model_beats,
-  output logic [1:0]   beat_sel,
+  output logic [1:0]   beat_next,
   input  logic         queue_valid,
   input  logic         queue_apply,
   input  logic [2:0]   queue_reg,
@@ -29,6 +29,7 @@ module equ_seq (
   localparam int REPLAY_TAG   = 9;
 
   logic        fetch_active;
+  logic [1:0]  beat_sel;
   logic        model_send;
   logic [1:0]  model_beat;
   logic [7:0]  burst_lanes;
@@ -41,19 +42,33 @@ module equ_seq (
   logic [63:0] common_data;
 
   // fetch the four model beats from the pool after a sweep
+  //
+  // The pool takes the next beat number, one cycle ahead of beat_sel, and
+  // shows beat beat_sel in model_beats one cycle after beat_sel.
+  always_comb begin
+    if (!rst_n) begin
+      beat_next = '0;
+    end else if (sweep_done && !sweep_skip) begin
+      beat_next = '0;
+    end else if (fetch_active) begin
+      beat_next = beat_sel + 1'b1;
+    end else begin
+      beat_next = beat_sel;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      beat_sel     <= '0;
     end else if (sweep_done && !sweep_skip) begin
       fetch_active <= 1'b1;
-      beat_sel     <= '0;
-    end else if (fetch_active) begin
-      beat_sel <= beat_sel + 1'b1;
-      if (beat_sel == 2'd3) begin
-        fetch_active <= 1'b0;
-      end
+    end else if (fetch_active && beat_sel == 2'd3) begin
+      fetch_active <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sel <= beat_next;
   end
 
   // Send each beat in the cycle after its fetch to the lanes that were active

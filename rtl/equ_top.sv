@@ -29,12 +29,17 @@ module equ_top (
   logic [7:0]    pool_active;
   logic          rst_sync_n;
   logic          pm_rst_sync_n;
+  logic          clamp_rst_n;
   logic          lower_clk_en;
   logic          upper_clk_en;
   logic          upper_rst_n;
   logic          upper_up;
   logic          upper_open;
-  logic          clamp_pass;
+  logic          clamp_open_active;
+  logic          clamp_open_drain;
+  logic [11:0]   summary_busy_bits;
+  logic [7:4]    clamp_pass_north;
+  logic [7:4]    clamp_pass_south;
   logic          replay_req;
   logic          replay_done;
   logic          summary_busy;
@@ -67,14 +72,14 @@ module equ_top (
   logic [31:0]   lane_cmd_addr;
   logic [511:0]  lane_cmd_data;
   logic [2:0]    cfg_alpha_shift;
-  logic [7:0]    cfg_pool_timeout;
+  logic [7:0]    cfg_pool_timeout_next;
   logic [143:0]  lane_shadow;
   logic          queue_valid;
   logic          queue_apply;
   logic [2:0]    queue_reg;
   logic [17:0]   queue_value;
   logic          queue_pop;
-  logic [1:0]    beat_sel;
+  logic [1:0]    beat_next;
   logic [1:0]    period_tag;
   logic          sweep_done;
   logic          sweep_skip;
@@ -92,6 +97,16 @@ module equ_top (
     .clk       (clk_pm),
     .rst_in_n  (rst_pm_n),
     .rst_out_n (pm_rst_sync_n)
+  );
+
+  // The clamp enables take the clk_dsp reset from a synchronizer of their own,
+  // whose output drives nothing else, so that its release reaches every copy
+  // within the cycle. It may release one cycle apart from rst_sync_n; the
+  // power state is ISOLATED then, so the clamps stay closed either way.
+  equ_reset_sync u_rst_clamp (
+    .clk       (clk_dsp),
+    .rst_in_n  (rst_dsp_n),
+    .rst_out_n (clamp_rst_n)
   );
 
   // Lanes 0 to 3 are clocked from reset on. The enable is written as a
@@ -113,20 +128,20 @@ module equ_top (
 
   // control stream
   equ_ctl_decode u_decode (
-    .clk              (clk_dsp),
-    .rst_n            (rst_sync_n),
-    .ctl_valid        (ctl_valid),
-    .ctl_sop          (ctl_sop),
-    .ctl_eop          (ctl_eop),
-    .ctl_data         (ctl_data),
-    .cfg_alpha_shift  (cfg_alpha_shift),
-    .cfg_pool_timeout (cfg_pool_timeout),
-    .lane_shadow      (lane_shadow),
-    .queue_valid      (queue_valid),
-    .queue_apply      (queue_apply),
-    .queue_reg        (queue_reg),
-    .queue_value      (queue_value),
-    .queue_pop        (queue_pop)
+    .clk                   (clk_dsp),
+    .rst_n                 (rst_sync_n),
+    .ctl_valid             (ctl_valid),
+    .ctl_sop               (ctl_sop),
+    .ctl_eop               (ctl_eop),
+    .ctl_data              (ctl_data),
+    .cfg_alpha_shift       (cfg_alpha_shift),
+    .cfg_pool_timeout_next (cfg_pool_timeout_next),
+    .lane_shadow           (lane_shadow),
+    .queue_valid           (queue_valid),
+    .queue_apply           (queue_apply),
+    .queue_reg             (queue_reg),
+    .queue_value           (queue_value),
+    .queue_pop             (queue_pop)
   );
 
   // commands
@@ -137,7 +152,7 @@ module equ_top (
     .sweep_skip  (sweep_skip),
     .period_tag  (period_tag),
     .model_beats (model_beats),
-    .beat_sel    (beat_sel),
+    .beat_next   (beat_next),
     .queue_valid (queue_valid),
     .queue_apply (queue_apply),
     .queue_reg   (queue_reg),
@@ -157,45 +172,47 @@ module equ_top (
   // Hold the clamps until every summary beat of lanes 4 to 7 has left the
   // lanes, the links and the pool. A beat caught in the lane register would
   // otherwise be cut off and leave the pool waiting for the rest.
-  assign summary_busy = |{pool_sum_busy[7:4], link_sum_valid[7:4], sum_valid[7:4]};
+  assign summary_busy_bits = {pool_sum_busy[7:4], link_sum_valid[7:4], sum_valid[7:4]};
+  assign summary_busy      = |summary_busy_bits;
 
   // power handshake of lanes 4 to 7
   equ_pm_hs u_pm_hs (
-    .clk_dsp      (clk_dsp),
-    .rst_dsp_n    (rst_sync_n),
-    .clk_pm       (clk_pm),
-    .rst_pm_n     (pm_rst_sync_n),
-    .test_mode    (test_mode),
-    .pm_iso_req   (pm_iso_req),
-    .pm_iso_ack   (pm_iso_ack),
-    .summary_busy (summary_busy),
-    .replay_done  (replay_done),
-    .replay_req   (replay_req),
-    .lanes_up     (upper_up),
-    .lanes_open   (upper_open),
-    .lanes_clk_en (upper_clk_en),
-    .lanes_rst_n  (upper_rst_n),
-    .clamp_pass   (clamp_pass)
+    .clk_dsp           (clk_dsp),
+    .rst_dsp_n         (rst_sync_n),
+    .clk_pm            (clk_pm),
+    .rst_pm_n          (pm_rst_sync_n),
+    .test_mode         (test_mode),
+    .pm_iso_req        (pm_iso_req),
+    .pm_iso_ack        (pm_iso_ack),
+    .summary_busy      (summary_busy),
+    .replay_done       (replay_done),
+    .replay_req        (replay_req),
+    .lanes_up          (upper_up),
+    .lanes_open        (upper_open),
+    .lanes_clk_en      (upper_clk_en),
+    .lanes_rst_n       (upper_rst_n),
+    .clamp_open_active (clamp_open_active),
+    .clamp_open_drain  (clamp_open_drain)
   );
 
   // pool and smoother
   equ_pool u_pool (
-    .clk              (clk_dsp),
-    .rst_n            (rst_sync_n),
-    .link_sum_valid   (link_sum_valid),
-    .link_sum_beat    (link_sum_beat),
-    .link_sum_tag     (link_sum_tag),
-    .link_sum_data    (link_sum_data),
-    .lane_open        ({{4{upper_open}}, 4'hF}),
-    .cfg_alpha_shift  (cfg_alpha_shift),
-    .cfg_pool_timeout (cfg_pool_timeout),
-    .beat_sel         (beat_sel),
-    .active           (pool_active),
-    .period_tag       (period_tag),
-    .sweep_done       (sweep_done),
-    .sweep_skip       (sweep_skip),
-    .model_beats      (model_beats),
-    .sum_busy         (pool_sum_busy)
+    .clk                   (clk_dsp),
+    .rst_n                 (rst_sync_n),
+    .link_sum_valid        (link_sum_valid),
+    .link_sum_beat         (link_sum_beat),
+    .link_sum_tag          (link_sum_tag),
+    .link_sum_data         (link_sum_data),
+    .lane_open             ({{4{upper_open}}, 4'hF}),
+    .cfg_alpha_shift       (cfg_alpha_shift),
+    .cfg_pool_timeout_next (cfg_pool_timeout_next),
+    .beat_next             (beat_next),
+    .active                (pool_active),
+    .period_tag            (period_tag),
+    .sweep_done            (sweep_done),
+    .sweep_skip            (sweep_skip),
+    .model_beats           (model_beats),
+    .sum_busy              (pool_sum_busy)
   );
 
   // lanes 0 to 3 drive the ports directly
@@ -441,10 +458,40 @@ module equ_top (
     .gclk    (lane_clk[4])
   );
 
+  // Clamp enables of lane 4, one beside each group of clamp gates
+  equ_clamp_en #(
+    .BUSY_WIDTH (12),
+    .DELAY      (1)
+  ) u_clamp_en4_north (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_north[4])
+  );
+
+  equ_clamp_en #(
+    .BUSY_WIDTH (12)
+  ) u_clamp_en4_south (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_south[4])
+  );
+
+  // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
+  // in the south. The north copy lies a die height from the busy bits, so it
+  // takes them through one register and opens and closes a cycle after the
+  // south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp4 (
-    .pass (clamp_pass),
+    .pass ({{131{clamp_pass_north[4]}}, {73{clamp_pass_south[4]}}, clamp_pass_north[4]}),
     .in   ({lane_bin_ready[4], lane_tap_valid[4], lane_tap_first[4], lane_tap_data[639:512],
             lane_sum_valid[4], lane_sum_beat[9:8], lane_sum_tag[9:8], lane_sum_data[319:256],
             lane_scan_out[19:16], bin_valid[4]}),
@@ -508,10 +555,40 @@ module equ_top (
     .gclk    (lane_clk[5])
   );
 
+  // Clamp enables of lane 5, one beside each group of clamp gates
+  equ_clamp_en #(
+    .BUSY_WIDTH (12),
+    .DELAY      (1)
+  ) u_clamp_en5_north (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_north[5])
+  );
+
+  equ_clamp_en #(
+    .BUSY_WIDTH (12)
+  ) u_clamp_en5_south (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_south[5])
+  );
+
+  // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
+  // in the south. The north copy lies a die height from the busy bits, so it
+  // takes them through one register and opens and closes a cycle after the
+  // south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp5 (
-    .pass (clamp_pass),
+    .pass ({{131{clamp_pass_north[5]}}, {73{clamp_pass_south[5]}}, clamp_pass_north[5]}),
     .in   ({lane_bin_ready[5], lane_tap_valid[5], lane_tap_first[5], lane_tap_data[767:640],
             lane_sum_valid[5], lane_sum_beat[11:10], lane_sum_tag[11:10], lane_sum_data[383:320],
             lane_scan_out[23:20], bin_valid[5]}),
@@ -575,10 +652,40 @@ module equ_top (
     .gclk    (lane_clk[6])
   );
 
+  // Clamp enables of lane 6, one beside each group of clamp gates
+  equ_clamp_en #(
+    .BUSY_WIDTH (12),
+    .DELAY      (1)
+  ) u_clamp_en6_north (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_north[6])
+  );
+
+  equ_clamp_en #(
+    .BUSY_WIDTH (12)
+  ) u_clamp_en6_south (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_south[6])
+  );
+
+  // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
+  // in the south. The north copy lies a die height from the busy bits, so it
+  // takes them through one register and opens and closes a cycle after the
+  // south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp6 (
-    .pass (clamp_pass),
+    .pass ({{131{clamp_pass_north[6]}}, {73{clamp_pass_south[6]}}, clamp_pass_north[6]}),
     .in   ({lane_bin_ready[6], lane_tap_valid[6], lane_tap_first[6], lane_tap_data[895:768],
             lane_sum_valid[6], lane_sum_beat[13:12], lane_sum_tag[13:12], lane_sum_data[447:384],
             lane_scan_out[27:24], bin_valid[6]}),
@@ -642,10 +749,40 @@ module equ_top (
     .gclk    (lane_clk[7])
   );
 
+  // Clamp enables of lane 7, one beside each group of clamp gates
+  equ_clamp_en #(
+    .BUSY_WIDTH (12),
+    .DELAY      (1)
+  ) u_clamp_en7_north (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_north[7])
+  );
+
+  equ_clamp_en #(
+    .BUSY_WIDTH (12)
+  ) u_clamp_en7_south (
+    .clk         (clk_dsp),
+    .rst_n       (clamp_rst_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy_bits),
+    .pass        (clamp_pass_south[7])
+  );
+
+  // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
+  // in the south. The north copy lies a die height from the busy bits, so it
+  // takes them through one register and opens and closes a cycle after the
+  // south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp7 (
-    .pass (clamp_pass),
+    .pass ({{131{clamp_pass_north[7]}}, {73{clamp_pass_south[7]}}, clamp_pass_north[7]}),
     .in   ({lane_bin_ready[7], lane_tap_valid[7], lane_tap_first[7], lane_tap_data[1023:896],
             lane_sum_valid[7], lane_sum_beat[15:14], lane_sum_tag[15:14], lane_sum_data[511:448],
             lane_scan_out[31:28], bin_valid[7]}),

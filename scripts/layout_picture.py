@@ -7,6 +7,9 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split(",")
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.read_lef_with_def = False
+# no pin and net labels, which would cover the edges
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
 
 # load the design with its cells' abstracts
 view = pya.LayoutView()
@@ -15,6 +18,7 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.zoom_fit()
 
 # save a picture of at most 1,200 pixels on its long side

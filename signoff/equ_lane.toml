@@ -25,7 +25,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 macro_mw.fakeregfile_64x64 = 3.0
 
 # Port budgets of the lane: the top's budgets plus the top's own delay between

@@ -25,9 +25,9 @@ model = ["model/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "equ_lane"
-lef = "build/lane/views/equ_lane.lef"
+lef = "build/lane/views_routed/equ_lane.lef"
 gds = "build/lane/final/equ_lane.gds"
-lib = { slow = "build/lane/views/equ_lane_slow.lib", typical = "build/lane/views/equ_lane_typical.lib", fast = "build/lane/views/equ_lane_fast.lib" }
+lib = { slow = "build/lane/views_routed/equ_lane_slow.lib", typical = "build/lane/views_routed/equ_lane_typical.lib", fast = "build/lane/views_routed/equ_lane_fast.lib" }
 report = "build/signoff/equ_lane/report.json"
 
 [[crossing]]
@@ -48,7 +48,7 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 
 [power]
 mode = "func800"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 macro_mw.fakeregfile_64x64 = 3.0
 
 # Project settings beyond the locked limits: clk_pm's uncertainty, budgets of

@@ -1882,7 +1882,7 @@ module equ_tb;
       push_period(l, 5, 0, 1);
     wait_ready(8'h0F, 120, "lanes 0 to 3 after rst_dsp_n");
     wait_ready(8'hF0, ack_limit(), "lanes 4 to 7 after rst_dsp_n");
-    check(bin_ready == 8'hFF, "dsp_reset_800g", "lanes 4 to 7 back after rst_dsp_n in 800G");
+    check((bin_ready & 8'hF0) == 8'hF0, "dsp_reset_800g", "lanes 4 to 7 back after rst_dsp_n in 800G");
     wait_idle(8'hFF, 8000);
     run_period(8'hFF, 5);
     check(cfg_active[0].mu == RST_MU_SHIFT && lms_errors[0] + lms_errors[1] + lms_errors[2] + lms_errors[3] == 0,
@@ -1929,7 +1929,10 @@ module equ_tb;
     configure('{reg_word(8'h00, 4)});
     for (int l = 0; l < 8; l++)
       push_period(l, 5, 0, 1);
-    wait_ready(8'hFF, ack_limit() + 200, "all lanes after both resets");
+    // each group comes up on its own; lanes 0 to 3 may be busy with their
+    // blocks when lanes 4 to 7 open
+    wait_ready(8'h0F, ack_limit() + 200, "lanes 0 to 3 after both resets");
+    wait_ready(8'hF0, ack_limit() + 200, "lanes 4 to 7 after both resets");
     wait_idle(8'hFF, 8000);
     mark = errors;
     run_period(8'hFF, 5);
@@ -2157,6 +2160,19 @@ module equ_tb;
     check(errors == 0 && hist_count > record && hist_sure[record] == 8'h01 && hist_maybe[record] == 8'h00 &&
           lanes_blended() == 8'hFF, "pool_timeout_write",
           "POOL_TIMEOUT 10 sweeps with lane 0 alone, and every lane blends its model");
+
+    // Lanes 1 to 7 report while the timeout sweep of lane 0's report runs.
+    // Their summaries still carry the sweep's tag, and the pool must hold
+    // them out of the sweep that is under way (the reporting set is frozen
+    // from the start cycle), so the sweep takes lane 0 alone.
+    record = hist_count;
+    mark_lanes();
+    push_period(0, 5, 0, 1);
+    for (int l = 1; l < 8; l++)
+      push_period(l, 5, 12 + 2 * l, 1);
+    wait_idle(8'hFF, 8000);
+    check(errors == 0 && hist_count > record && hist_sure[record] == 8'h01 && hist_choice[record] != 1,
+          "pool_sweep_hold", "summaries that arrive during a sweep stay out of it");
 
     // POOL_TIMEOUT 0 is taken as 128
     configure('{reg_word(8'h81, 0)});

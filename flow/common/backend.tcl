@@ -7,8 +7,9 @@ set_thread_count $::env(NUM_CORES)
 # Read the Liberty of each named corner (slow, typical, fast)
 #
 # The SRAM has a typical view only. It goes into every corner and the SDC
-# derates it by 10%.
-proc read_corners {corners} {
+# derates it by 10%. Each path in views names one more view per corner, with
+# CORNER in place of the corner's name (the lane's timing views at the top).
+proc read_corners {corners {views {}}} {
   global platform kit_build
   source $platform/liberty_suppressions.tcl
   define_corners {*}$corners
@@ -22,6 +23,9 @@ proc read_corners {corners} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     read_liberty -corner $corner $kit_build/fakeregfile_64x64.lib
+    foreach view $views {
+      read_liberty -corner $corner [string map [list CORNER $corner] $view]
+    }
   }
 }
 

@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_ROOT)/lane
 set final $build/final
-read_db $build/route/equ_lane.odb
+read_db $build/route/equ_lane_eco.odb
 source $::env(REPO_ROOT)/flow/common/backend.tcl
 source $::env(REPO_ROOT)/flow/common/checks.tcl
 read_corners {slow fast}

@@ -22,16 +22,24 @@ puts "floorplan: lane outline $lane_width x $lane_height um"
 # (MY) so that both columns face the lane's centre. The tap memories sit in
 # the northern third next to the bin and tap pins, the correlation memories
 # in the middle third.
+#
+# The macro's pins must lie on the routing grid. Its M4 pins sit on the M4
+# tracks when its y is a multiple of 2.16 um (the least common multiple of
+# the 0.27 um row and the 0.048 um M4 pitch). Mirrored at x = 0 its pins span
+# x = 8.336 to 8.360 um, between two M5 tracks; one site east (x = 0.054 um)
+# the M5 track at 8.412 um runs inside them. The east column's pin edge lies
+# on an M5 track.
 set macro_width 8.36
 set macro_height 28.0
-set macro_gap [snap_up 2.0 $row_height]
-set west_x 0.0
+set macro_grid 2.16
+set macro_gap [snap_up 2.0 $macro_grid]
+set west_x $site_width
 set east_x [snap_down [expr {$lane_width - $macro_width}] $site_width]
-set north_y [snap_down [expr {$lane_core_y1 + $lane_core_height - $macro_height}] $row_height]
-set second_y [snap_down [expr {$north_y - $macro_height - $macro_gap}] $row_height]
-set middle_y [snap_down [expr {$lane_height / 2.0 + $macro_gap / 2.0}] $row_height]
-set lower_y [snap_down [expr {$middle_y - $macro_height - $macro_gap}] $row_height]
-set centre_y [snap_down [expr {$lane_height / 2.0 - $macro_height / 2.0}] $row_height]
+set north_y [snap_down [expr {$lane_core_y1 + $lane_core_height - $macro_height}] $macro_grid]
+set second_y [snap_down [expr {$north_y - $macro_height - $macro_gap}] $macro_grid]
+set middle_y [snap_down [expr {$lane_height / 2.0 + $macro_gap / 2.0}] $macro_grid]
+set lower_y [snap_down [expr {$middle_y - $macro_height - $macro_gap}] $macro_grid]
+set centre_y [snap_down [expr {$lane_height / 2.0 - $macro_height / 2.0}] $macro_grid]
 
 set macro_sites [list \
   u_work_lo $west_x $north_y MY \

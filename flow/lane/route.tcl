@@ -1,4 +1,4 @@
-# Lane routing
+# Lane global routing
 
 set build $::env(BUILD_ROOT)/lane
 read_db $build/cts/equ_lane.odb
@@ -53,34 +53,5 @@ check_antennas -report_file $build/route/antennas_global.txt
 write_guides $build/route/equ_lane.guide
 write_db $build/route/equ_lane_global.odb
 
-# Route in detail
-#
-# The thread count is pinned because the result depends on it.
-set_thread_count 8
-detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 10 -verbose 1
-set_thread_count $::env(NUM_CORES)
-
-# Fill the rows
-#
-# Only plain fillers go in. The decap cells draw M1 shapes that can break
-# spacing to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# Check the routed block
-set drc_markers [drt::detailed_route_num_drvs]
-set shorts 0
-if {[file exists $build/route/drc.rpt]} {
-  set shorts [regexp -all -line {^\s*violation type: Short} [exec cat $build/route/drc.rpt]]
-}
-set routed [design_is_routed -verbose]
-check_result "detailed route markers" [expr {$drc_markers == 0}] "($drc_markers markers, $shorts shorts)"
-check_result "all nets routed" $routed ""
-check_antennas -report_file $build/route/antennas.txt
-check_supplies {VDD VSS}
-
-write_db $build/route/equ_lane.odb
-puts "route: wrote $build/route/equ_lane.odb"
-report_cells $build/route/stats.txt
+puts "route: wrote $build/route/equ_lane_global.odb"
 finish_checks route

@@ -125,7 +125,18 @@ for {set lane 4} {$lane < $lane_count} {incr lane} {
     dict set groups $side [odb::dbGroup_create $region clamp${lane}_$side]
   }
   set members [dict create north 0 south 0]
+  set enables [dict create north 0 south 0]
   foreach inst [$block getInsts] {
+    # Each group's clamp enable flop sits with its clamps. Its few gates and
+    # the north copy's input register line stay free, so that the placer can
+    # put them between the inputs and the flop.
+    if {[regexp "^u_clamp_en${lane}_(north|south)/" [$inst getName] -> side]} {
+      if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        [dict get $groups $side] addInst $inst
+        dict incr enables $side
+      }
+      continue
+    }
     if {![regexp "^u_clamp$lane/g_bit\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]} {
       continue
     }
@@ -135,8 +146,11 @@ for {set lane 4} {$lane < $lane_count} {incr lane} {
   }
   dict for {side box} $boxes {
     lassign $box bx1 by1 bx2 by2
-    puts [format "floorplan: u_clamp%d %s, %d cells in %.3f..%.3f x %.3f..%.3f" \
-      $lane $side [dict get $members $side] $bx1 $bx2 $by1 $by2]
+    puts [format "floorplan: u_clamp%d %s, %d gates and %d enable flop in %.3f..%.3f x %.3f..%.3f" \
+      $lane $side [dict get $members $side] [dict get $enables $side] $bx1 $bx2 $by1 $by2]
+  }
+  if {[dict get $enables north] != 1 || [dict get $enables south] != 1} {
+    error "floorplan: lane $lane has [dict get $enables north] north and [dict get $enables south] south clamp enable flops, not one each"
   }
   if {[dict get $members north] + [dict get $members south] != 205} {
     error "floorplan: u_clamp$lane has [dict get $members north] + [dict get $members south] gates, not 205"

@@ -6,6 +6,7 @@ source $::env(REPO_ROOT)/flow/common/kit.tcl
 read_liberty $::env(BUILD_ROOT)/lane/views/equ_lane_slow.lib
 source $::env(REPO_ROOT)/flow/common/checks.tcl
 source $::env(REPO_ROOT)/flow/common/scan_swap.tcl
+source $::env(REPO_ROOT)/flow/common/scan_stitch.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
@@ -31,8 +32,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Place
 global_placement -timing_driven -density 0.60
+
+# Stitch the chains by location: four on clk_dsp (chains 0 to 3) and one on
+# clk_pm (chain 4). The lanes' chains pass through the top unchanged.
+stitch_scan_chains {{clk_dsp 0 4} {clk_pm 4 1}} $build/place/scan_chains.txt $synchronizers
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the ideal clock
+#
+# The top's global signals (the pool's store hold, the clamp enables and the
+# sweep's sums) cross the strip in one cycle and leave the placer's sizing
+# far from the needed drive, so setup is repaired here already.
+repair_timing -setup -setup_margin 0 -verbose
 
 # Legalize. Every clamp sits next to its lane pin, so no repeater lands over
 # a lane and the default displacement serves.

@@ -38,6 +38,8 @@ module equ_pm_hs_tb;
   logic lanes_clk_en;
   logic lanes_rst_n;
   logic clamp_pass;
+  logic clamp_open_active;
+  logic clamp_open_drain;
 
   int      errors = 0;
   int      ack_rises = 0;
@@ -63,22 +65,52 @@ module equ_pm_hs_tb;
   );
 
   equ_pm_hs dut (
-    .clk_dsp      (clk_dsp),
-    .rst_dsp_n    (rst_dsp_sync_n),
-    .clk_pm       (clk_pm),
-    .rst_pm_n     (rst_pm_sync_n),
-    .test_mode    (test_mode),
-    .pm_iso_req   (pm_iso_req),
-    .pm_iso_ack   (pm_iso_ack),
-    .summary_busy (summary_busy),
-    .replay_done  (replay_done),
-    .replay_req   (replay_req),
-    .lanes_up     (lanes_up),
-    .lanes_open   (lanes_open),
-    .lanes_clk_en (lanes_clk_en),
-    .lanes_rst_n  (lanes_rst_n),
-    .clamp_pass   (clamp_pass)
+    .clk_dsp           (clk_dsp),
+    .rst_dsp_n         (rst_dsp_sync_n),
+    .clk_pm            (clk_pm),
+    .rst_pm_n          (rst_pm_sync_n),
+    .test_mode         (test_mode),
+    .pm_iso_req        (pm_iso_req),
+    .pm_iso_ack        (pm_iso_ack),
+    .summary_busy      (summary_busy),
+    .replay_done       (replay_done),
+    .replay_req        (replay_req),
+    .lanes_up          (lanes_up),
+    .lanes_open        (lanes_open),
+    .lanes_clk_en      (lanes_clk_en),
+    .lanes_rst_n       (lanes_rst_n),
+    .clamp_open_active (clamp_open_active),
+    .clamp_open_drain  (clamp_open_drain)
   );
+
+  // one clamp enable, as the top keeps beside each group of clamp gates
+  equ_clamp_en u_clamp_en (
+    .clk         (clk_dsp),
+    .rst_n       (rst_dsp_sync_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy),
+    .pass        (clamp_pass)
+  );
+
+  // Check the clamp enable against the power state: it passes in the cycle
+  // after the state was ACTIVE, or DRAIN with summary_busy high, and is
+  // closed otherwise. The state is sampled mid-cycle. The bench changes
+  // summary_busy right at a rising edge, where the registers may see either
+  // value, so a cycle in which it changed is not judged.
+  bit pass_expected;
+  bit pass_known = 1'b0;
+  bit busy_before = 1'b0;
+
+  always @(negedge clk_dsp) begin
+    if (pass_known && rst_dsp_sync_n && summary_busy == busy_before && clamp_pass !== pass_expected) begin
+      error($sformatf("clamp enable %b, expected %b from the previous power state", clamp_pass, pass_expected));
+    end
+    pass_expected = dut.state == S_ACTIVE || (dut.state == S_DRAIN && summary_busy);
+    pass_known    = rst_dsp_sync_n && !test_mode;
+    busy_before   = summary_busy;
+  end
 
   // Model the sequencer's replay
   always_ff @(posedge clk_dsp) begin

@@ -10,7 +10,7 @@ module equ_pool_tb;
   logic [7:0]   lane_open = 8'h0f;
   logic [2:0]   cfg_alpha_shift = 3'd2;
   logic [7:0]   cfg_pool_timeout = 8'd96;
-  logic [1:0]   beat_sel = 2'd0;
+  logic [1:0]   beat_next = 2'd1;
   logic [7:0]   active;
   logic [1:0]   period_tag;
   logic         sweep_done;
@@ -20,7 +20,25 @@ module equ_pool_tb;
 
   always #5 clk = ~clk;
 
-  equ_pool dut (.*);
+  // The bench drives the next value of the POOL_TIMEOUT register, as the
+  // decoder does.
+  equ_pool dut (
+    .cfg_pool_timeout_next (cfg_pool_timeout),
+    .*
+  );
+
+  // Check each lane's copy of the store hold against the sweep decision, and
+  // the idle timer's count against the count whenever the timer stands at 0
+  for (genvar l = 0; l < 8; l++) begin : g_hold_check
+    always @(posedge clk) begin
+      if (rst_n && dut.g_lane[l].lane_hold != (dut.sweeping || dut.sweep_start)) begin
+        fail($sformatf("lane %0d: store hold differs from the sweep decision", l));
+      end
+      if (rst_n && dut.timer == 8'd0 && dut.counted_idle[l] != dut.counted[l]) begin
+        fail($sformatf("lane %0d: idle count differs from the count", l));
+      end
+    end
+  end
 
   // drive the lane links
   logic        drive_valid [8];
@@ -63,6 +81,7 @@ module equ_pool_tb;
   int     ref_alpha = 0;
   longint ref_beat [8][4][4];
   bit     model_known = 1'b0;
+  int     model_settle = 0;
   bit     period_open = 1'b0;
   bit     snapped = 1'b0;
   int     first_cycle = 0;
@@ -215,6 +234,7 @@ module equ_pool_tb;
       end
     end
     model_known = 1'b1;
+    model_settle = 1;
     $display("[%0d]   n %0d, q %0d, inv %0d, alpha %0d, load %0d", cycle, n, offset, reciprocal, alpha, load);
   endtask
 
@@ -259,7 +279,7 @@ module equ_pool_tb;
 
   // Advance one cycle. The reporting set is taken once the stimulus of the
   // start cycle is in, every sweep_done is checked, and model_beats must hold
-  // the beat shown in the previous cycle. beat_sel walks through all beats.
+  // the beat named two cycles before. beat_next walks through all beats.
   task automatic tick();
     if (period_open && !snapped && cycle >= expected_start()) begin
       for (int l = 0; l < 8; l++) begin
@@ -268,7 +288,12 @@ module equ_pool_tb;
       snapped = 1'b1;
     end
     @(negedge clk);
-    if (model_known) begin
+    // A new model bank reaches model_beats in the second cycle after
+    // sweep_done, since the beat is served in two stages. The sequencer
+    // reads its first beat in the third.
+    if (model_known && model_settle > 0) begin
+      model_settle--;
+    end else if (model_known) begin
       for (int l = 0; l < 8; l++) begin
         for (int f = 0; f < 4; f++) begin
           longint got;
@@ -285,7 +310,7 @@ module equ_pool_tb;
       finish_sweep();
     end
     shown_beat = (shown_beat + 1) % 4;
-    beat_sel = 2'(shown_beat);
+    beat_next = 2'((shown_beat + 1) % 4);
   endtask
 
   task automatic idle(int cycles);

@@ -1,0 +1,72 @@
+# Top routing
+
+set build $::env(BUILD_ROOT)/top
+set lane_views $::env(BUILD_ROOT)/lane/views_routed
+read_db $build/cts/equ_top.odb
+source $::env(REPO_ROOT)/flow/common/backend.tcl
+source $::env(REPO_ROOT)/flow/common/checks.tcl
+read_corners {slow fast} [list $lane_views/equ_lane_CORNER.lib]
+set block [ord::get_db_block]
+
+# Read the 800G constraints
+set ::clock_tree_built 1
+read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
+finish_checks route
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Route signals on M2 to M7
+#
+# The lanes block M1 to M6 over their outlines, so the top crosses them on
+# M7 only. M8 and M9 carry the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route" $build/route/timing_global.txt
+
+# Repair timing on the global routes, with scan_en released as in the tree
+# stage
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize and reroute the repaired nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners "global route repaired" $build/route/timing_global_repaired.txt
+check_antennas -report_file $build/route/antennas_global.txt
+write_guides $build/route/equ_top.guide
+write_db $build/route/equ_top_global.odb
+
+# Route in detail
+#
+# The thread count is pinned because the result depends on it.
+set_thread_count 8
+detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 10 -verbose 1
+set_thread_count $::env(NUM_CORES)
+
+# Fill the rows with plain fillers
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Check the routed block
+set drc_markers [drt::detailed_route_num_drvs]
+set routed [design_is_routed -verbose]
+check_result "detailed route markers" [expr {$drc_markers == 0}] "($drc_markers markers)"
+check_result "all nets routed" $routed ""
+check_antennas -report_file $build/route/antennas.txt
+check_supplies {VDD VDDS VSS}
+
+write_db $build/route/equ_top.odb
+puts "route: wrote $build/route/equ_top.odb"
+report_cells $build/route/stats.txt
+finish_checks route

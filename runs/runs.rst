@@ -1,0 +1,105 @@
+Runs
+====
+
+One row for each flow run that decided something, newest last. Slack is the
+flow's own figure at that stage (setup at SS, hold at FF, in ps), taken from
+its estimate of the wires (placement, global route) or from extraction
+(final). The SRAM has a typical view only, so every slack that crosses an SRAM
+pin is an estimate. Area is the standard-cell area in um2, SRAMs and lanes
+excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
+``top_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level and stage
+     - Setup WNS / TNS
+     - Hold WNS
+     - Overflow
+     - DRC markers
+     - Cells
+     - Area
+     - Decided
+   * - ``e0968b9``
+     - lane synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 60,264
+     - 7,342
+     - two gradient multipliers (``first_synthesis.rst``)
+   * - ``6885b35``
+     - lane placement
+     - -11.2 / -24.2
+     - -9.9
+     - n/a
+     - n/a
+     - 59,811
+     - 7,749.2
+     - lane outline 64.206 x 276.480 um holds at 53.5%
+   * - ``6885b35``
+     - lane detailed route
+     - n/a
+     - n/a
+     - 0
+     - 15,280, stopped
+     - 63,177
+     - 8,135.2
+     - the west SRAM column's pins lie off the M4 and M5 tracks
+       (``lane_backend.rst``)
+   * - ``6885b35``
+     - top placement
+     - -310.1 / -139,982
+     - n/a
+     - n/a
+     - n/a
+     - 36,564
+     - n/a
+     - three long paths need RTL changes (``top_rtl_timing.rst``)
+   * - ``LANE_COMMIT``
+     - lane placement, SRAMs on the track grid
+     - -27.4 / -161.4
+     - n/a
+     - n/a
+     - n/a
+     - 59,452
+     - 7,723.6
+     - west column at x = 0.054 um, every SRAM y a multiple of 2.16 um
+   * - ``LANE_COMMIT``
+     - lane clock tree, repaired
+     - +9.0 / 0
+     - +13.7
+     - n/a
+     - n/a
+     - 62,892
+     - 8,116.0
+     - repair meets setup and hold on the tree
+   * - ``LANE_COMMIT``
+     - lane global route, repaired
+     - +8.7 / 0
+     - +10.2
+     - 0 (M2 40%, M3 47%)
+     - n/a
+     - n/a
+     - n/a
+     - detailed routing may start
+   * - ``LANE_COMMIT``
+     - lane detailed route and final (extracted)
+     - +8.3 / 0
+     - +5.7
+     - n/a
+     - 0
+     - 63,034
+     - 8,132.2
+     - routed in 24 min on 8 threads; GDS written
+   * - ``LANE_COMMIT``
+     - top placement, RTL changes of ``top_rtl_timing.rst``
+     - -8.5 / -13.5 (both functional modes)
+     - n/a
+     - n/a
+     - n/a
+     - 35,861
+     - 5,193.4
+     - within 5% of the period at SS; the top may go on to its clock tree
