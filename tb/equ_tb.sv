@@ -1551,6 +1551,13 @@ module equ_tb;
       stim_q[l].delete();
     ctl_q.delete();
 
+    // The clamps close at once: lanes 4 to 7 show neither bin_ready nor
+    // tap_valid a quarter cycle later, before any clock edge.
+    #(period_ns / 4.0);
+    if ((bin_ready[7:4] | tap_valid[7:4]) !== 4'h0)
+      fail($sformatf("rst_dsp_n: lanes 4 to 7 not clamped at once (bin_ready %b, tap_valid %b)",
+                     bin_ready[7:4], tap_valid[7:4]));
+
     // hold for the minimum: 16 clk_dsp and 4 clk_pm cycles, 16 clk_pm with rst_pm_n
     dsp_edges = 0;
     pm_edges = 0;
