@@ -63,8 +63,9 @@ clean:
 
 # bump positions of the top, from its floorplan
 bumps: top-floorplan
-	GEN_BUMPS="-odb $(TOP_FLOORPLAN_ODB) -region {297.0 38.07 594.0 320.76}" \
+	GEN_BUMPS="-odb $(TOP_FLOORPLAN_ODB) -region {297.324 38.07 594.702 320.76}" \
 	  openroad -exit -no_splash scripts/gen_bumps.tcl
+	sed -i 's|$(REPO_ROOT)/||' signoff/equ_top_power.toml
 
 # Checks on the routed layouts, after the whole sign-off runs of both levels
 #

@@ -368,11 +368,14 @@ high (lane row, 10 um north and south channels, 34 um strip), with
    * - Lane outline (1,189 sites by 1,022 rows plus one row at each end)
      - 64.206 x 276.480 um
    * - Top die
-     - 594.000 x 331.020 um (aspect 1.794)
+     - 594.702 x 331.020 um (aspect 1.797)
    * - Lane row
-     - ``y`` = 44.280 to 320.760 um, lanes at ``x`` = 5.022 + 74.25 ``l`` um
+     - ``y`` = 44.280 to 320.760 um, lanes at ``x`` = 5.184 + 74.304 ``l`` um
 
-Every outline is snapped to the 0.054 um site and the 0.270 um row. The
+Every outline is snapped to the 0.054 um site and the 0.270 um row. Each
+lane's ``x`` is a multiple of 0.432 um, the least common multiple of the site
+and the 0.048 um M5 pitch, so that the lane's M5 pins lie on the top's M5
+tracks; the channels come out at 10.098 um. The
 outlines become fixed at RTL freeze.
 
 Lane

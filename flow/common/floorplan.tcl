@@ -52,9 +52,14 @@ set pin_window_high [expr {$lane_width - $pin_margin}]
 # Top die
 #
 # Channels and margins are rounded up to whole sites and rows, so they come
-# out a few tens of nanometres over their nominal size.
-set side_margin [snap_up 5.0 $site_width]
-set lane_channel [snap_up 10.0 $site_width]
+# out a few tens of nanometres over their nominal size. Each lane's x is a
+# multiple of 0.432 um (sites of 0.054 and M5 tracks of 0.048 um), so that
+# the lane's M5 pins on its north and south edges lie on the top's M5 tracks
+# as they lie on the lane's own; a lane off that grid leaves pins that the
+# top's router cannot reach.
+set lane_grid 0.432
+set side_margin [snap_up 5.0 $lane_grid]
+set lane_channel [expr {[snap_up [expr {$lane_width + 10.0}] $lane_grid] - $lane_width}]
 set strip_height [snap_up 34.0 $row_height]
 set south_channel [snap_up 10.0 $row_height]
 set north_channel [snap_up 10.0 $row_height]

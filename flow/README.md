@@ -45,10 +45,10 @@ core is sized for 54% utilization, and the top die for an aspect ratio of
 | Item | Size or position (um) |
 | --- | --- |
 | Lane outline | 64.206 x 276.480, core one row inside at north and south |
-| Top die | 594.000 x 331.020 |
-| Lane row | lanes 0 to 7 from west to east, 10.044 channels, 5.022 to the side edges, bottom at 44.28 |
+| Top die | 594.702 x 331.020 |
+| Lane row | lanes 0 to 7 from west to east, 10.098 channels, 5.184 to the side edges, every lane x a multiple of 0.432 (on the M5 tracks), bottom at 44.28 |
 | Strip for top logic | 34.02 at the south edge, then a 10.26 channel |
-| Switched region R | x 297.0 to the east edge, y 38.07 to the lane row's north edge |
+| Switched region R | x 297.324 to the east edge, y 38.07 to the lane row's north edge |
 | Keep-out K | 30.024 x 30.240, centred under the lane 4/5 channel, top at 42.12 |
 | Lane pin window | 10.0 to 54.206 from the lane's west edge, north and south edges |
 
