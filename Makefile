@@ -96,12 +96,18 @@ reset-x: lane-final top-final
 	scripts/reset_x_sim.sh lane $(POST)/reset_x_lane $(LANE_FINAL_V)
 	scripts/reset_x_sim.sh top $(POST)/reset_x_top $(TOP_FINAL_V) $(LANE_FINAL_V)
 
-# every mode and corner, on the netlists and parasitics of the sign-off runs
+# every mode and corner, on the netlists and parasitics of the sign-off runs,
+# or with FLAT_FROM=flow on the flow's final netlists and extraction
+FLAT_FROM ?= signoff
+FLAT_INPUTS_flow = TOP_NETLIST=$(TOP_FINAL)/equ_top.v TOP_SPEF=$(TOP_FINAL)/equ_top.spef \
+  LANE_NETLIST=$(LANE_FINAL)/equ_lane.v LANE_SPEF=$(LANE_FINAL)/equ_lane.spef
+FLAT_INPUTS_signoff =
+
 flat-timing:
-	mkdir -p $(POST)/flat
+	mkdir -p $(POST)/flat_$(FLAT_FROM)
 	failed=0; for mode in func800 func400 shift; do for corner in slow fast; do \
-	  log=$(POST)/flat/$${mode}_$${corner}.log; \
-	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD)) MODE=$$mode CORNER=$$corner \
+	  log=$(POST)/flat_$(FLAT_FROM)/$${mode}_$${corner}.log; \
+	  $(FLAT_INPUTS_$(FLAT_FROM)) FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD)) MODE=$$mode CORNER=$$corner \
 	    sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	  grep "^flat_timing" $$log || tail -5 $$log; done; done; \
 	echo "flat timing: $$failed of 6 runs failed"; [ $$failed -eq 0 ]

@@ -225,3 +225,25 @@ Second reading
        clears on leaving ISOLATED. ``down_req`` during bring-up returns to
        ISOLATED.
      - ``test=pm_handshake`` (check ``pm_reset_handshake``), unit bench ``equ_pm_hs_tb``
+   * - 30
+     - With one clamp enable for all of lanes 4 to 7, the enable and the
+       pool's store hold each cross the die in the cycle in which they act;
+       the top missed placed timing by 310 ps. Copies of the decisions must
+       not drift apart, or a group of clamps opens while another is closed.
+     - moderate
+     - Eight clamp-enable copies beside their gates, fed by registered state
+       flags and the busy bits; a copy of the store hold beside each lane's
+       store (plan, power intent and top units).
+     - unit benches ``equ_pm_hs_tb`` (each cycle against the power state)
+       and ``equ_pool_tb`` (each hold against the sweep decision);
+       ``test=stream_errors`` (check ``pool_sweep_hold``); every
+       ``rst_dsp_n`` in the top bench checks that lanes 4 to 7 are clamped
+       at once
+   * - 31
+     - The north clamp copies lag the south ones by a cycle. Were a lane's
+       clock to stop in the cycle in which its north clamps close, a bin
+       passed in that cycle would be lost.
+     - moderate
+     - The lanes keep their clock and leave reset only after CLAMP, so the
+       bin passed in CLAMP reaches the lane at its last edge.
+     - ``test=power_400g`` (check ``clamp_valid_once``), ``test=power_awkward``

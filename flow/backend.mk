@@ -53,7 +53,7 @@ TOP_ROUTE_ODB := $(TOP_BUILD)/route/equ_top.odb
 TOP_FINAL := $(TOP_BUILD)/final
 LANE_ROUTED_LIBS := $(addprefix $(LANE_ROUTED_VIEWS)/equ_lane_,slow.lib fast.lib)
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-detail top-final
 
 top-cts: top-place lane-views
 	$(STAGE) top-cts $(TOP_BUILD)/cts/stamp \
@@ -67,7 +67,12 @@ top-route: top-cts
 	  sh -c "mkdir -p $(TOP_BUILD)/route && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/route.log $(REPO_ROOT)/flow/top/route.tcl"
 
-top-final: top-route lane-final
+top-detail: top-route
+	$(STAGE) top-detail $(TOP_BUILD)/route/detail_stamp \
+	  $(TOP_BUILD)/route/equ_top_global.odb $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/detail.tcl -- \
+	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/detail.log $(REPO_ROOT)/flow/top/detail.tcl"
+
+top-final: top-detail lane-final
 	$(STAGE) top-final $(TOP_FINAL)/stamp \
 	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(LANE_FINAL)/equ_lane.gds \
 	  $(LANE_ROUTED_VIEWS)/equ_lane.lef $(REPO_ROOT)/flow/top/final.tcl -- \

@@ -2,48 +2,50 @@ Lane sign-off
 =============
 
 The whole sign-off of the lane, ``signoff run signoff/equ_lane.toml``, on the
-routed lane of commit ``3752d6f`` (after the ECO stage), run on
-this machine with four jobs. These are the tool's own lines, without the
-items' notes.
+routed lane of commit ``a0f3d18`` (after the ECO stage), run on this
+machine with four jobs and ``--record``, which wrote ``runs/signoff.csv``. An
+earlier whole run of the same layout at ``3752d6f`` gave the same verdicts,
+but for ``record``, which failed there because that run wrote no record.
+These are the tool's own lines, without the items' notes.
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 45 s
-   PASS  structure    6 of 6 items passed, 48 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  placement    4 of 4 items passed, 49 s
    PASS  design       14 of 14 items passed, 61 s
-   PASS  placement    4 of 4 items passed, 67 s
-   PASS  lvs          7 of 7 items passed, 199 s
-   PASS  equiv        6 of 6 items passed, 309 s
-   PASS  grid         7 of 7 items passed, 324 s
-   PASS  parasitics   3 of 3 items passed, 421 s
-   PASS  electrical   13 of 13 items passed, 421 s
-   PASS  slack        36 of 36 items passed, 422 s
-   PASS  corners      11 of 11 items passed, 422 s
-   PASS  crossings    2 of 2 items passed, 753 s
-   PASS  routing      6 of 6 items passed, 1415 s
-   PASS  macros       7 of 7 items passed, 1485 s
-   PASS  power        3 of 3 items passed, 1501 s
-   PASS  bench        15 of 15 items passed, 1557 s
-   PASS  rtl          6 of 6 items passed, 1625 s
-   PASS  exceptions   3 of 3 items passed, 1679 s
-   PASS  constrained  19 of 19 items passed, 1679 s
-   PASS  clocks       10 of 10 items passed, 1679 s
-   PASS  sdc          20 of 20 items passed, 1680 s
-   PASS  coverage     3 of 3 items passed, 1894 s
-   PASS  ir           2 of 2 items passed, 2012 s
-   PASS  drc          3 of 3 items passed, 2216 s
-   PASS  gatesim      24 of 24 items passed, 2256 s
-   PASS  mutants      2 of 2 items passed, 2449 s
+   PASS  lvs          7 of 7 items passed, 194 s
+   PASS  crossings    2 of 2 items passed, 389 s
+   PASS  equiv        6 of 6 items passed, 863 s
+   PASS  electrical   13 of 13 items passed, 1037 s
+   PASS  parasitics   3 of 3 items passed, 1040 s
+   PASS  slack        36 of 36 items passed, 1041 s
+   PASS  corners      11 of 11 items passed, 1041 s
+   PASS  routing      6 of 6 items passed, 1596 s
+   PASS  grid         7 of 7 items passed, 1643 s
+   PASS  coverage     3 of 3 items passed, 1748 s
+   PASS  bench        15 of 15 items passed, 1756 s
+   PASS  rtl          6 of 6 items passed, 1848 s
+   PASS  exceptions   3 of 3 items passed, 1859 s
+   PASS  clocks       10 of 10 items passed, 1859 s
+   PASS  constrained  19 of 19 items passed, 1859 s
+   PASS  sdc          20 of 20 items passed, 1859 s
+   PASS  macros       7 of 7 items passed, 1886 s
+   PASS  power        3 of 3 items passed, 1934 s
+   PASS  ir           2 of 2 items passed, 2260 s
+   PASS  drc          3 of 3 items passed, 2303 s
+   PASS  gatesim      24 of 24 items passed, 2312 s
+   PASS  mutants      2 of 2 items passed, 2519 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    OPEN  goals        0 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL equ_lane (not signed off): 27 passed; failed: record; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
    figures: bench_block_cycles=128 bench_loop_cycles=194 bench_block_cycles_400g=128 bench_loop_cycles_400g=178 synth_cells=60257 die_area_um2=17752 core_area_um2=17717 cell_area_um2=8132.8 wire_length_um=3.0349e+05 power_mw=81.218 period_ns=1 setup_slack_ns=0.008266 hold_slack_ns=0.00562 timed_endpoints=23184 exceptions=4 excepted_endpoints=8
+   SIGNOFF OPEN equ_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 What it says
 ------------
@@ -56,7 +58,12 @@ What it says
 - ``goals`` stays open: the locked ``bench_block_cycles`` of at most 64
   misstates the requirements, which accept 128 cycles a block with two
   gradient multipliers (``signoff/pending``).
-- ``record`` failed only because the run was not recorded. A second whole run
-  with ``--record`` writes ``runs/signoff.csv``.
+- ``record`` is not applicable in a recording run; the next run compares its
+  figures with ``runs/signoff.csv``.
+- Static IR drop: 0.48% on VDD and 0.45% on VSS (at most 0.8%), with the
+  supplies ideal at the lane's M6 pins. Power: 81.2 mW on the workload run at
+  TT, of which 21 mW are the seven SRAMs at 3 mW each.
+- Worst slack: setup +8.3 ps at SS (inside the re-seed multiplier), hold
+  +5.6 ps at FF (into an SRAM data pin).
 - Figures that cross an SRAM (slack, power, IR) rest on the SRAM's typical-only
   abstract model and are estimates.

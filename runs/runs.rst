@@ -58,7 +58,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 36,564
      - n/a
      - three long paths need RTL changes (``top_rtl_timing.rst``)
-   * - ``LANE_COMMIT``
+   * - ``97d7cb2``
      - lane placement, SRAMs on the track grid
      - -27.4 / -161.4
      - n/a
@@ -67,7 +67,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 59,452
      - 7,723.6
      - west column at x = 0.054 um, every SRAM y a multiple of 2.16 um
-   * - ``LANE_COMMIT``
+   * - ``97d7cb2``
      - lane clock tree, repaired
      - +9.0 / 0
      - +13.7
@@ -76,7 +76,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 62,892
      - 8,116.0
      - repair meets setup and hold on the tree
-   * - ``LANE_COMMIT``
+   * - ``97d7cb2``
      - lane global route, repaired
      - +8.7 / 0
      - +10.2
@@ -85,7 +85,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - n/a
      - n/a
      - detailed routing may start
-   * - ``LANE_COMMIT``
+   * - ``97d7cb2``
      - lane detailed route and final (extracted)
      - +8.3 / 0
      - +5.7
@@ -94,7 +94,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 63,034
      - 8,132.2
      - routed in 24 min on 8 threads; GDS written
-   * - ``LANE_COMMIT``
+   * - ``97d7cb2``
      - top placement, RTL changes of ``top_rtl_timing.rst``
      - -8.5 / -13.5 (both functional modes)
      - n/a
@@ -103,3 +103,31 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 35,861
      - 5,193.4
      - within 5% of the period at SS; the top may go on to its clock tree
+   * - ``a0f3d18``
+     - top placement, lanes on the M5 grid
+     - -2.1 / -2.1 (both functional modes)
+     - n/a
+     - n/a
+     - n/a
+     - 35,735
+     - 5,176.2
+     - every lane pin on the top's tracks
+   * - ``a0f3d18``
+     - top clock tree, repaired
+     - +7.7 / 0
+     - +11.6
+     - n/a
+     - n/a
+     - 41,265
+     - 5,767.1
+     - five root buffers match the lanes' 220 to 277 ps insertion; 4,547 hold
+       buffers
+   * - ``a0f3d18``
+     - top global route, repaired
+     - -38.6 / -526.7
+     - +1.7
+     - 0 (M2 12%, M3 9%)
+     - n/a
+     - n/a
+     - n/a
+     - ``POOL_TIMEOUT`` next value into the pool's timeout flag misses

@@ -1,4 +1,4 @@
-# Top routing
+# Top global routing
 
 set build $::env(BUILD_ROOT)/top
 set lane_views $::env(BUILD_ROOT)/lane/views_routed
@@ -46,27 +46,5 @@ check_antennas -report_file $build/route/antennas_global.txt
 write_guides $build/route/equ_top.guide
 write_db $build/route/equ_top_global.odb
 
-# Route in detail
-#
-# The thread count is pinned because the result depends on it.
-set_thread_count 8
-detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 10 -verbose 1
-set_thread_count $::env(NUM_CORES)
-
-# Fill the rows with plain fillers
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# Check the routed block
-set drc_markers [drt::detailed_route_num_drvs]
-set routed [design_is_routed -verbose]
-check_result "detailed route markers" [expr {$drc_markers == 0}] "($drc_markers markers)"
-check_result "all nets routed" $routed ""
-check_antennas -report_file $build/route/antennas.txt
-check_supplies {VDD VDDS VSS}
-
-write_db $build/route/equ_top.odb
-puts "route: wrote $build/route/equ_top.odb"
-report_cells $build/route/stats.txt
+puts "route: wrote $build/route/equ_top_global.odb"
 finish_checks route

@@ -10,71 +10,84 @@ block: eight copies of the hardened lane partition `equ_lane` (seven
 `fakeregfile_64x64` SRAMs each) under the top `equ_top`. Lanes 4 to 7 sit on
 the switched rail VDDS and are clamped while it is off (400G mode).
 
-![The top after placement: the lane row along the north edge, region R (VDDS) over lanes 4 to 7 at the east, the keep-out K on R's south boundary and the strip of top logic along the south edge](runs/top_place.png)
+![The routed lane: the tap SRAMs in the northern third, the correlation SRAMs in the middle, the west column mirrored so that every SRAM's pins face the centre](runs/lane_final.png)
+
+## RTL freeze
+
+The RTL is frozen at commit `97d7cb2`: its `rtl/` is the RTL of every layout
+and sign-off run below. The outlines are frozen with it: the lane is
+64.206 x 276.480 um and the top die 594.702 x 331.020 um.
 
 ## Targets and results
 
-Figures come from the runs of commit `7901dfa` and its successors of the same
-day, at placement with estimated parasitics unless stated. Nothing is signed
-off yet: no level has been routed, so the whole `signoff run` has not been
-made at either level.
+Each figure names the run that made it. Slack figures that cross an SRAM
+rest on the SRAM's typical-only abstract model and are estimates, as are the
+power and IR figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| clk_dsp setup at SS, lane | 1.0 GHz, within 50 ps at placement | +9.4 ps after the tree, +6.7 ps at global route | `runs/lane_backend.rst` |
-| clk_dsp hold at FF, lane | 0 ps | +10.2 ps at global route | `runs/lane_backend.rst` |
-| clk_dsp setup at SS, top (func800 / func400) | within 50 ps at placement | -310 ps / -231 ps (open) | top placement, this section |
-| Lane utilization | 54% | 53.5% at placement | `make lane-place` |
-| Top aspect | 1.8:1 | 594.000 x 331.020 um, 1.794 | `make top-floorplan` |
-| SLVT share | at most 35% | lane 24.3%, top 20.6% at placement | placement reports |
-| Lane cells | 50,000 planned (locked), 1.5x bar | 60,264 after synthesis | `runs/first_synthesis.rst` |
-| Top cells of its own | 34,000 planned (locked) | 33,847 after synthesis | `make top-synth` |
-| Block rate | 64 cycles a block (locked) | 128 with two gradient multipliers (open) | bench, `FIGURE block_cycles` |
+| Lane sign-off | SIGNOFF PASS | OPEN: 27 checks pass, the goal `bench_block_cycles` is pending | `runs/lane_signoff.rst`, commit `a0f3d18` |
+| Lane setup at SS / hold at FF (sign-off) | 0 ps | +8.3 ps / +5.6 ps (estimates: SRAM paths) | `runs/lane_signoff.rst` |
+| Lane static IR drop, VDD / VSS | 0.8% | 0.48% / 0.45% (estimate) | `runs/lane_signoff.rst` |
+| Lane power on the workload at TT | none | 81.2 mW, 21 mW of it the SRAMs at 3 mW each (estimate) | `runs/lane_signoff.rst` |
+| Lane utilization, routed | 54% | 55.6% of the core (cells, taps and SRAMs over the core) | `make vt-util`, `a0f3d18` |
+| SLVT share, lane routed | at most 35% | 23.7% of cells | `make vt-util`, `a0f3d18` |
+| Lane cells | 50,000 planned (locked), 1.5x bar | 60,257 after synthesis, 63,046 routed | `runs/signoff.csv` |
+| Top placed timing, func800 / func400 | within 50 ps of 1 ns at SS | -2.1 ps / -2.1 ps | `runs/runs.rst`, `a0f3d18` |
+| Top after the clock tree, setup / hold | 0 ps | +7.7 ps / +11.6 ps | `runs/runs.rst`, `a0f3d18` |
+| Top at global route, setup / hold | 0 ps | -38.6 ps / +1.7 ps (open) | `runs/runs.rst`, `a0f3d18` |
+| Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
+| Top cells of its own | 34,000 planned (locked) | 35,735 placed, 41,265 after the tree | `runs/runs.rst` |
+| Block rate | 64 cycles a block (locked) | 128 with two gradient multipliers (pending) | bench, `FIGURE block_cycles` |
 | Loop latency, 800G / 400G | at most 256 cycles | 194 / 178 | bench, `FIGURE loop_cycles` |
-| Mutants, top / lane | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 / at least 26 of 30 | `make bench-top`, `make bench-lane` |
-| Static IR drop, VDD and VDDS | lane 0.8%, top 1.6% | not measured | |
+| Coverage, lines / branches | 90% | top 99.2% / 98.4%, lane 99.3% / 98.4% | `make bench-top`, lane sign-off |
+| Mutants caught, all / control | 26 of 30 and 14 of 20 | top 26 and 18, lane 26 and 14 (at the bar) | `make bench-top`, lane sign-off |
+| Lane scan shift through the final netlist | every chain, in order | 4 chains, 5,423 flops, no error | `scripts/scan_shift_sim.sh`, `a0f3d18` |
+| Four-state reset of the final lane | no unknown control output | none in 500 cycles | `scripts/reset_x_sim.sh`, `a0f3d18` |
 
 ## What is closed and what is open
 
-Closed: the specification and reference model, the RTL of both levels at
-full size, the self-checking bench (12 runs, all passing, with the mutant bars
-met at both levels), the unit benches, the per-mode constraints of both levels
-(`signoff run --early` passes at both), and the lane's and the top's flow
-through placement on the designed floorplans.
+Closed: the specification, reference model and RTL of both levels (frozen);
+the bench with its coverage and mutant bars at both levels; both levels placed
+within 5% of the period at SS; the lane routed, with its GDS, its timing views
+(one corner a session) and a whole sign-off that passes every check but the
+pending goal; the lane's scan shift and four-state reset simulations on its
+final netlist.
 
 Open:
 
-- The top misses placed timing by 310 ps. Three causes were read from the
-  paths: the clamp enable in the strip drives the tap clamps in the north
-  channel across the whole die height; the pool timeout register fans out to
-  every lane's report store in one cycle; and the pool's model-beat serve path
-  (beat select, slope multiple, add and saturation) is one deep stage. Each
-  needs an RTL change.
+- The top's detailed routing runs at this commit; the top has no routed
+  database, GDS or whole sign-off yet, and flat timing, the top's scan shift
+  and four-state simulations wait for it.
+- At the top's global route one path misses by 38.6 ps at SS: the decoder's
+  commit into the pool's registered timeout comparison.
+- The top's router left about 40 markers at the south edge of lanes 0 to 3,
+  where the top's M5 supply straps end 0.15 um below the lanes' M5 pins.
 - The block rate goal of 64 cycles is listed in `signoff/pending`: the first
   synthesis chose two gradient multipliers, which the requirements accept at
   128 cycles a block.
-- The lane is not routed: detailed routing stops at the mirrored west SRAM
-  column, whose pins fall between the M4 and M5 tracks
-  (`runs/lane_backend.rst`). No GDS, routed views, IR figures, four-state
-  simulation of the final netlists, scan shift of the top, flat timing or
-  whole sign-off exist yet, and the RTL is not frozen.
 - The UPF is written but OpenROAD's `read_upf` accepts only its domain and
-  isolation commands.
+  isolation commands; signoff does not judge UPF.
 
 ## Building and testing
 
 The project needs the machine's EDA tools: `signoff` (the project's sign-off
 command, which judges every level), OpenROAD-flow-scripts in `$FLOW_HOME` with
-its `asap7` platform, OpenROAD, OpenSTA, Yosys (with `read_slang`), Verilator
-and Icarus Verilog. Every result is rebuilt from the committed files under
-`build/`, which you should make a link to a cache folder.
+its `asap7` platform, OpenROAD, OpenSTA, Yosys (with `read_slang`), Verilator,
+Icarus Verilog and KLayout. Every result is rebuilt from the committed files
+under `build/`, which you should make a link to a cache folder. Each flow
+stage redoes itself when the content of its inputs changes.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The landing checks, and the test command: the lock, the top-level bench and its mutants at both levels, the unit benches, the lane's flow through placement, `signoff run --early` at both levels, and the floorplan target check. `.ci/run` calls it step by step. |
-| `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement of one level, each stage saved under `build/`. |
-| `make bench-top`, `make bench-lane` | The bench and its mutants at one level. |
-| `make signoff` | Every level from a clean checkout through sign-off (hours). |
+| `make ci` | The landing checks, and the test command: the lock, the top-level bench with its coverage and mutants at both levels, the unit benches, the lane's flow through placement, `signoff run --early` at both levels, and the floorplan target check. `.ci/run` calls it step by step. |
+| `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement of one level. |
+| `make lane-views` | The lane's clock tree, routing, ECO, final database, GDS and its timing views, one corner a session. |
+| `make top-final` | The top's clock tree, routing, final database and GDS on the lane's views. |
+| `make bench-top`, `make bench-lane` | The bench, its coverage and its mutants at one level. |
+| `make signoff` | The whole sign-off of the lane, then of the top. |
+| `make post` | The project's checks on the final netlists and databases: scan shift through every chain, the four-state reset simulation, flat timing of the whole hierarchy in every mode and corner, and the SLVT share and utilization. |
+| `make bumps` | The top's bump list for the IR analysis, from its floorplan. |
 
 ## Repository
 
@@ -89,4 +102,5 @@ and Icarus Verilog. Every result is rebuilt from the committed files under
 | `upf/` | Power intent. |
 | `signoff/` | Sign-off configurations, the locked limits and the open items. |
 | `scripts/` | The project's own checks that `signoff` does not make. |
-| `runs/` | The run table, run records, report excerpts and layout pictures. |
+| `tests/cases/` | Bad inputs on which the project's checks are seen to fail. |
+| `runs/` | The run table (`runs.rst`), run records, report excerpts and layout pictures. |
