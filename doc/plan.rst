@@ -378,6 +378,10 @@ and the 0.048 um M5 pitch, so that the lane's M5 pins lie on the top's M5
 tracks; the channels come out at 10.098 um. The
 outlines become fixed at RTL freeze.
 
+The RTL was frozen at commit ``97d7cb2``, after the first full pass through
+routing. The frozen outlines are the lane's 64.206 x 276.480 um and the top
+die's 594.702 x 331.020 um.
+
 Lane
 ~~~~
 
