@@ -131,3 +131,13 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - n/a
      - n/a
      - ``POOL_TIMEOUT`` next value into the pool's timeout flag misses
+   * - ``a0f3d18``
+     - top detailed route (20 iterations) and final (extracted)
+     - -43.1 / -466
+     - -9.0
+     - n/a
+     - 46
+     - 42,397
+     - 5,889.8
+     - markers at the lanes' south edges (``top_backend.rst``); the whole
+       sign-off judges this layout (``top_signoff.rst``)

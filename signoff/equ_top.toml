@@ -49,7 +49,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [power]
 mode = "func800"
 workload = "test=workload,seed=1"
-macro_mw.fakeregfile_64x64 = 3.0
+# The SRAMs sit inside the lanes, whose runs count each at 3 mW; each lane
+# copy counts here with its own run's power.
 
 # Project settings beyond the locked limits: clk_pm's uncertainty, budgets of
 # the ports that the limits leave to the project, and drivers and loads

@@ -10,7 +10,7 @@ block: eight copies of the hardened lane partition `equ_lane` (seven
 `fakeregfile_64x64` SRAMs each) under the top `equ_top`. Lanes 4 to 7 sit on
 the switched rail VDDS and are clamped while it is off (400G mode).
 
-![The routed lane: the tap SRAMs in the northern third, the correlation SRAMs in the middle, the west column mirrored so that every SRAM's pins face the centre](runs/lane_final.png)
+![The routed lane (commit `a0f3d18`): the tap SRAMs in the northern third, the correlation SRAMs in the middle, the west column mirrored so that every SRAM's pins face the centre](runs/lane_final.png)
 
 ## RTL freeze
 
@@ -35,7 +35,14 @@ power and IR figures.
 | Lane cells | 50,000 planned (locked), 1.5x bar | 60,257 after synthesis, 63,046 routed | `runs/signoff.csv` |
 | Top placed timing, func800 / func400 | within 50 ps of 1 ns at SS | -2.1 ps / -2.1 ps | `runs/runs.rst`, `a0f3d18` |
 | Top after the clock tree, setup / hold | 0 ps | +7.7 ps / +11.6 ps | `runs/runs.rst`, `a0f3d18` |
-| Top at global route, setup / hold | 0 ps | -38.6 ps / +1.7 ps (open) | `runs/runs.rst`, `a0f3d18` |
+| Top at global route, setup / hold | 0 ps | -38.6 ps / +1.7 ps | `runs/runs.rst`, `a0f3d18` |
+| Top sign-off | SIGNOFF PASS | not signed off: the run had not ended its DRC when this commit was made; every miss that it had reported is listed | `runs/top_signoff.rst`, commit `28112c3` |
+| Top setup / hold at SS (sign-off) | 0 ps | -43.1 ps / -25.1 ps (open) | `runs/top_signoff.rst` |
+| Top detailed route | 0 markers | 46 markers at the south edges of lanes 0 to 3 (open) | `runs/top_backend.rst` |
+| Flat timing, func800 SS setup / hold | 0 ps | -93.1 ps / -41.4 ps (open) | `runs/flat_timing.rst` |
+| SLVT share, top routed | at most 35% | 20.1% of cells | `make vt-util`, `28112c3` |
+| Four-state reset of the final top with eight lanes | no unknown control output | none in 500 cycles | `scripts/reset_x_sim.sh`, `28112c3` |
+| Scan shift through the final top with eight lanes | 37 chains, in order | 37 chains, 49,422 flops, no error | `scripts/scan_shift_sim.sh`, `28112c3` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
 | Top cells of its own | 34,000 planned (locked) | 35,735 placed, 41,265 after the tree | `runs/runs.rst` |
 | Block rate | 64 cycles a block (locked) | 128 with two gradient multipliers (pending) | bench, `FIGURE block_cycles` |
@@ -51,21 +58,37 @@ Closed: the specification, reference model and RTL of both levels (frozen);
 the bench with its coverage and mutant bars at both levels; both levels placed
 within 5% of the period at SS; the lane routed, with its GDS, its timing views
 (one corner a session) and a whole sign-off that passes every check but the
-pending goal; the lane's scan shift and four-state reset simulations on its
-final netlist.
+pending goal; the top routed to GDS, with a whole sign-off run that had
+reported every check but its DRC at this commit; flat timing in
+every mode and corner; the scan shift and four-state reset simulations of the
+final netlists.
 
-Open:
+Open, each listed in `signoff/pending` with its figure:
 
-- The top's detailed routing runs at this commit; the top has no routed
-  database, GDS or whole sign-off yet, and flat timing, the top's scan shift
-  and four-state simulations wait for it.
-- At the top's global route one path misses by 38.6 ps at SS: the decoder's
-  commit into the pool's registered timeout comparison.
-- The top's router left about 40 markers at the south edge of lanes 0 to 3,
-  where the top's M5 supply straps end 0.15 um below the lanes' M5 pins.
-- The block rate goal of 64 cycles is listed in `signoff/pending`: the first
-  synthesis chose two gradient multipliers, which the requirements accept at
-  128 cycles a block.
+- Top timing after routing: setup -43.1 ps at SS (the power state through
+  the active set into the pool's timeout flag and sums), hold -25.1 ps at SS
+  (the ports `scan_in` and `bin_*` into lane 3), and the clk_pm scan chain
+  misses its 2 ns port budgets in shift mode by up to 1.72 ns. Flat timing
+  shows more: -93.1 ps setup at the decoder's inputs and -41.4 ps hold into
+  lane 3's registers, since the top's tree was balanced on the lanes' views
+  alone (`runs/flat_timing.rst`).
+- The top's detailed router left 46 markers, four of them shorts, at the
+  south edges of lanes 0 to 3, where the top's M5 supply straps end 0.15 um
+  below the lanes' M5 pins; a halo in the top's power grid would clear them.
+- Electrical and clock misses at the top: slew into the north clamp-enable
+  copies (their busy bits cross the die on one unbuffered branch), no
+  buffered tree on clk_pm, and port skew at the clamp copies and the decoder.
+- Crossings: scan inputs and the dsp-to-pm status synchronizer lack
+  `[[crossing]]` entries, and the first stage of `pm_iso_req`'s synchronizer
+  also feeds logic. The last is an RTL fault found after the freeze; it needs
+  a second stage before the code logic.
+- The top's netlist against its RTL: 353 registers differ, with the power
+  state machine recoded by synthesis; not examined further.
+- The top's power and IR checks did not run: the configuration named the
+  SRAM at the top level. The entry is removed; the checks were not run again.
+- The block rate goal of 64 cycles: the first synthesis chose two gradient
+  multipliers, which the requirements accept at 128 cycles a block.
+- The lane's control mutants stand at the bar (14 of 20).
 - The UPF is written but OpenROAD's `read_upf` accepts only its domain and
   isolation commands; signoff does not judge UPF.
 
