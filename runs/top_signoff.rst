@@ -4,7 +4,7 @@ Top sign-off
 The whole sign-off of the top, ``signoff run signoff/equ_top.toml --record``,
 on the routed top of commit ``28112c3`` with the lane's routed views, run on
 this machine with eight jobs. These are the tool's own lines: each check's
-verdict and its failing items, without the notes. The run had not ended when this record was written; the checks that it had not reported then are missing below and count as not run.
+verdict and its failing items, without the notes. 
 
 .. code-block:: text
 
@@ -89,6 +89,21 @@ verdict and its failing items, without the notes. The run had not ended when thi
            fail rules/Short/M4: 2 in build/signoff/equ_top/routing/violations.txt: inst:u_lane2 and lane_sum_data[165] at 184.053 44.280 um, lane_cmd_addr[13] and lane_sum_data[251] at 270.180 44.172 um
            fail rules/Short/M5: 3 in build/signoff/equ_top/routing/violations.txt: VDD and lane_cmd_data[211] at 264.840 44.042 um, VDD and lane_cmd_data[78] at 113.640 44.090 um, VDD and lane_sum_data[173] at 189.360 44.066 um
            fail shorts: 4 shorts: lane_cmd_addr[13] to lane_sum_data[251] on M4 at 270.156 44.172 um, VDD to lane_cmd_data[78] on M5 at 113.640 44.096 um, VDD to lane_sum_data[173] on M5 at 189.360 44.072 um, VDD to lane_cmd_data[211] on M5 at 264.840 44.047 um
+   FAIL  drc          3 of 8 items passed, 4986 s
+           fail rule/M5.AUX.3: 6 of 'M5 may not bend' at (189.36, 44.00) in equ_top, (189.36, 44.13) in equ_top, (113.64, 44.05) in equ_top and 3 more; stock blocks have none
+           fail rule/M5.S.2: 18 of 'Min. vertical spacing between M5 : 40nm' at (43.45, 44.13) in equ_top, (43.45, 44.15) in equ_top, (38.08, 44.15) in equ_top and 15 more; stock blocks have none
+           fail rule/M6.W.2: 168 of 'Max. vertical width of M6 : 640nm' at (221.70, 42.59) in equ_top, (227.10, 42.59) in equ_top, (221.89, 45.79) in equ_top and 165 more; stock blocks have none
+           fail rule/M7.W.2: 348 of 'Max. horizontal width of M7 : 640nm' at (45.52, 45.06) in equ_top, (42.32, 45.45) in equ_top, (186.64, 45.06) in equ_top and 345 more; stock blocks have none
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (270.18, 44.17) in equ_top; stock blocks have none
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail equ_lane: build/signoff/equ_lane/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        2 of 4 items passed, 0 s
+           fail bench_block_cycles: 128 (at most 64) [open: 128 cycles per block against the locked bound of 64. The first synthesis gave 69,557 lane cells with four gradient multipliers and 64,809 with two, so the lane takes two, which the requirements accept at one block per 128 cycles; the locked bo
+           fail bench_block_cycles_400g: 128 (at most 64) [open: 128 cycles per block in 400G, for the same reason as bench_block_cycles]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_block_cycles=128 bench_loop_cycles=194 bench_block_cycles_400g=128 bench_loop_cycles_400g=178 synth_cells=34361 die_area_um2=1.9686e+05 core_area_um2=1.9654e+05 cell_area_um2=5890.5 wire_length_um=3.8455e+05 period_ns=1 setup_slack_ns=-1.72 hold_slack_ns=-0.02505 timed_endpoints=41837
+   SIGNOFF FAIL equ_top (not signed off): 16 passed; failed: rtl, crossings, routing, power, ir, drc, lvs, slack, clocks, electrical, constrained; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 What it says
 ------------
@@ -113,6 +128,10 @@ What it says
 - RTL against netlist: 353 registers' next states differ, and 186 netlist
   registers, among them the power state machine's, have no partner; the
   state machine was recoded by synthesis. Not examined further.
+- DRC: the router's markers at the lanes' south edges (M5 bends and
+  spacing, one V4 spacing), and 168 M6 and 348 M7 shapes over the 640 nm
+  maximum width, along the lanes' south edges, where the top's power grid
+  stacks vias from the lanes' M6 pins to M9. Not examined further.
 - Power and IR did not run: the configuration named the SRAM under
   ``power.macro_mw`` at the top, where the SRAMs sit inside the lanes. The
   entry is taken out at this commit; the two checks were not run again.

@@ -36,7 +36,7 @@ power and IR figures.
 | Top placed timing, func800 / func400 | within 50 ps of 1 ns at SS | -2.1 ps / -2.1 ps | `runs/runs.rst`, `a0f3d18` |
 | Top after the clock tree, setup / hold | 0 ps | +7.7 ps / +11.6 ps | `runs/runs.rst`, `a0f3d18` |
 | Top at global route, setup / hold | 0 ps | -38.6 ps / +1.7 ps | `runs/runs.rst`, `a0f3d18` |
-| Top sign-off | SIGNOFF PASS | not signed off: the run had not ended its DRC when this commit was made; every miss that it had reported is listed | `runs/top_signoff.rst`, commit `28112c3` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 11 fail, each miss listed |  `runs/top_signoff.rst`, commit `28112c3` |
 | Top setup / hold at SS (sign-off) | 0 ps | -43.1 ps / -25.1 ps (open) | `runs/top_signoff.rst` |
 | Top detailed route | 0 markers | 46 markers at the south edges of lanes 0 to 3 (open) | `runs/top_backend.rst` |
 | Flat timing, func800 SS setup / hold | 0 ps | -93.1 ps / -41.4 ps (open) | `runs/flat_timing.rst` |
@@ -58,8 +58,8 @@ Closed: the specification, reference model and RTL of both levels (frozen);
 the bench with its coverage and mutant bars at both levels; both levels placed
 within 5% of the period at SS; the lane routed, with its GDS, its timing views
 (one corner a session) and a whole sign-off that passes every check but the
-pending goal; the top routed to GDS, with a whole sign-off run that had
-reported every check but its DRC at this commit; flat timing in
+pending goal; the top routed to GDS, with a whole sign-off run (SIGNOFF FAIL,
+every miss listed); flat timing in
 every mode and corner; the scan shift and four-state reset simulations of the
 final netlists.
 
@@ -75,6 +75,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's detailed router left 46 markers, four of them shorts, at the
   south edges of lanes 0 to 3, where the top's M5 supply straps end 0.15 um
   below the lanes' M5 pins; a halo in the top's power grid would clear them.
+  DRC also finds 168 M6 and 348 M7 shapes over the maximum width along the
+  same edges, where the top's grid stacks vias from the lanes' M6 pins.
 - Electrical and clock misses at the top: slew into the north clamp-enable
   copies (their busy bits cross the die on one unbuffered branch), no
   buffered tree on clk_pm, and port skew at the clamp copies and the decoder.
