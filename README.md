@@ -36,7 +36,7 @@ power and IR figures.
 | Top placed timing, func800 / func400 | within 50 ps of 1 ns at SS | -2.1 ps / -2.1 ps | `runs/runs.rst`, `a0f3d18` |
 | Top after the clock tree, setup / hold | 0 ps | +7.7 ps / +11.6 ps | `runs/runs.rst`, `a0f3d18` |
 | Top at global route, setup / hold | 0 ps | -38.6 ps / +1.7 ps | `runs/runs.rst`, `a0f3d18` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 11 fail, each miss listed |  `runs/top_signoff.rst`, commit `28112c3` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 11 fail, each miss listed | `runs/top_signoff.rst`, commit `28112c3` |
 | Top setup / hold at SS (sign-off) | 0 ps | -43.1 ps / -25.1 ps (open) | `runs/top_signoff.rst` |
 | Top detailed route | 0 markers | 46 markers at the south edges of lanes 0 to 3 (open) | `runs/top_backend.rst` |
 | Flat timing, func800 SS setup / hold | 0 ps | -93.1 ps / -41.4 ps (open) | `runs/flat_timing.rst` |
