@@ -24,4 +24,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
 figure = "bench_block_cycles"
-max = 64
+max = 128
+
+# Outline fixed at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17752

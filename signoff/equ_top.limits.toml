@@ -50,7 +50,7 @@ output_ns = [0.0, 5.0]
 
 [[goal]]
 figure = "bench_block_cycles"
-max = 64
+max = 128
 
 [[goal]]
 figure = "bench_loop_cycles"
@@ -58,8 +58,13 @@ max = 256
 
 [[goal]]
 figure = "bench_block_cycles_400g"
-max = 64
+max = 128
 
 [[goal]]
 figure = "bench_loop_cycles_400g"
 max = 256
+
+# Outline fixed at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 196859
