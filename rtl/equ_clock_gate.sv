@@ -6,7 +6,9 @@ module equ_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  // The gate drives a lane clock pin (17 fF and its wire) as the last stage
+  // of the tree, so it is an x5 cell (an ICGx1 gave 270 to 615 ps of slew there).
+  ICGx5_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_en),

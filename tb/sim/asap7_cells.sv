@@ -1,5 +1,5 @@
 // Behavioural models of the kit cells that the RTL instantiates
-module ICGx1_ASAP7_75t_R (
+module ICGx5_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
