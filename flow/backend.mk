@@ -41,7 +41,8 @@ lane-final: lane-eco
 # One corner a session, as for the placed views
 lane-views: lane-final
 	$(STAGE) lane-views $(LANE_ROUTED_VIEWS)/stamp \
-	  $(LANE_FINAL)/equ_lane.odb $(LANE_FINAL)/equ_lane.spef $(LANE_SDC) $(BACKEND_TCL) $(REPO_ROOT)/flow/lane/views.tcl -- \
+	  $(LANE_FINAL)/equ_lane.odb $(LANE_FINAL)/equ_lane.spef $(LANE_SDC) $(BACKEND_TCL) $(REPO_ROOT)/flow/lane/views.tcl \
+	  $(REPO_ROOT)/flow/common/clock_slew.tcl -- \
 	  sh -c "mkdir -p $(LANE_ROUTED_VIEWS) && for corner in slow typical fast; do \
 	    $(FLOW_ENV) VIEW_CORNER=\$$corner $(OPENROAD) -log $(LANE_ROUTED_VIEWS)/views_\$$corner.log \
 	      $(REPO_ROOT)/flow/lane/views.tcl || exit 1; done"
@@ -58,13 +59,15 @@ LANE_ROUTED_LIBS := $(addprefix $(LANE_ROUTED_VIEWS)/equ_lane_,slow.lib fast.lib
 
 top-cts: top-place lane-views
 	$(STAGE) top-cts $(TOP_BUILD)/cts/stamp \
-	  $(TOP_GPL_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(KIT_BUILD)/fakeregfile_64x64.lib $(REPO_ROOT)/flow/top/cts.tcl -- \
+	  $(TOP_GPL_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(KIT_BUILD)/fakeregfile_64x64.lib $(REPO_ROOT)/flow/top/cts.tcl \
+	  $(REPO_ROOT)/flow/top/lane_balance.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/cts && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/cts/cts.log $(REPO_ROOT)/flow/top/cts.tcl"
 
 top-route: top-cts
 	$(STAGE) top-route $(TOP_BUILD)/route/stamp \
-	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl -- \
+	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl \
+	  $(REPO_ROOT)/flow/top/north.tcl $(REPO_ROOT)/flow/common/floorplan.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/route && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/route.log $(REPO_ROOT)/flow/top/route.tcl"
 
@@ -73,17 +76,20 @@ top-detail: top-route
 	  $(TOP_BUILD)/route/equ_top_global.odb $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/detail.tcl -- \
 	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/detail.log $(REPO_ROOT)/flow/top/detail.tcl"
 
-# The ECO is not in the chain to the final database: its detailed route
-# stops on a connectivity break in nets that it did not touch (see
-# runs/top_backend.rst), so the final stage reads the routed database.
+# ECO on the routed database: repairs on the extracted wires, then an
+# incremental route of the changed nets. ECO_EDITS may name a file of
+# netlist edits (eco/) for a functional or metal-only change.
+ECO_EDITS ?=
 top-eco: top-detail
 	$(STAGE) top-eco $(TOP_BUILD)/route/eco_stamp \
-	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/eco.tcl -- \
-	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl"
+	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl \
+	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(ECO_EDITS) -- \
+	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
+	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl"
 
-top-final: top-detail lane-final
+top-final: top-eco lane-final
 	$(STAGE) top-final $(TOP_FINAL)/stamp \
-	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(LANE_FINAL)/equ_lane.gds \
+	  $(TOP_ECO_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(LANE_FINAL)/equ_lane.gds \
 	  $(LANE_ROUTED_VIEWS)/equ_lane.lef $(REPO_ROOT)/flow/top/final.tcl -- \
 	  sh -c "mkdir -p $(TOP_FINAL) && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_FINAL)/final.log $(REPO_ROOT)/flow/top/final.tcl"

@@ -15,7 +15,7 @@ NUM_CORES := 8
 # Synthesis keeps its own count, so that a change of the back end's count
 # does not redo it.
 SYNTH_CORES := 4
-STAGE := $(REPO_ROOT)/flow/common/stage.sh
+STAGE := STAGE_TIMES=$(BUILD_ROOT)/stage_times.txt $(REPO_ROOT)/flow/common/stage.sh
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   REPO_ROOT=$(REPO_ROOT) BUILD_ROOT=$(BUILD_ROOT) NUM_CORES=$(SYNTH_CORES) \

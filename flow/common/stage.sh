@@ -38,4 +38,8 @@ echo "$name: running"
 start=$(date +%s)
 "$@"
 echo "$digest" > "$stamp"
-echo "$name: done in $(( $(date +%s) - start )) s"
+seconds=$(( $(date +%s) - start ))
+echo "$name: done in $seconds s"
+
+# log the wall time of every run of the stage
+echo "$(date -u +%Y-%m-%dT%H:%M:%SZ) $name $seconds s" >> "${STAGE_TIMES:-/dev/null}"

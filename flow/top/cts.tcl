@@ -51,9 +51,13 @@ foreach inst $north_flops {
 # the top's registers are balanced against the lanes' internal registers
 # (the builder's default; -no_insertion_delay would turn it off).
 # clk_pm clocks the handshake's registers only.
+#
+# The tree's wires get a buffer every 50 um. Without that, the level above
+# the leaves spread its 13 to 21 leaf buffers over up to 130 um of wire and
+# gave them 130 to 200 ps of slew at SS in the third routed top.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 50
 
 # Legalize the clock buffers
 detailed_placement
@@ -129,16 +133,18 @@ proc north_arrival {corner} {
 # Balance the register tree on the lanes' registers
 #
 # The builder adds delay buffers at the root of the register tree to balance
-# it on the lanes' insertion delay, at SS. The lanes' clock pins come at
-# about 40% of their SS arrival at FF, the top's registers at about 60%, so a
-# tree balanced at SS leaves the top's registers some 70 ps after the lanes'
-# registers at FF; the first run of this stage then asked for nearly 10,000
-# hold buffers on the lanes' outputs and stopped at the resizer's limit. The
-# root's delay buffers are taken off one by one until the registers' mean
-# arrival at SS is 30 ps or more before that of the lanes' registers (the
-# lanes' clock pins' mean arrival plus the mean rise insertion delay of the
-# lane's slow view), which splits the hold repair between the paths out of
-# the lanes and those into them.
+# it on the lanes' insertion delay, at SS. The lanes are first brought to one
+# arrival among themselves. The root's delay buffers are then taken off, or
+# more are added, until the registers' mean arrival at SS lies within 12 ps
+# of that of the lanes' registers (the lanes' clock pins' mean arrival plus
+# the mean rise insertion delay of the lane's slow view, less 15 ps, the
+# difference between the late arrival that the measure reads and the
+# midpoint of early and late). Both sides of every lane port then count from
+# the ports' reference at SS and at FF. With the ICGx1 gates of the earlier
+# tops the lanes came much earlier at FF than at SS, and the top was held
+# 30 ps ahead of the lanes instead.
+source $::env(REPO_ROOT)/flow/top/lane_balance.tcl
+
 proc lane_insertion {lib_file} {
   set handle [open $lib_file]
   set text [read $handle]
@@ -186,9 +192,9 @@ proc root_delay_buffers {} {
 }
 
 set insertion [lane_insertion $lane_views/equ_lane_slow.lib]
-set lanes_slow [lanes_arrival $insertion]
+set lanes_slow [expr {[lanes_arrival $insertion] - 15.0}]
 set removed 0
-while {[mean_clock_arrival clk_dsp slow] > $lanes_slow - 30.0} {
+while {[mean_clock_arrival clk_dsp slow] > $lanes_slow + 12.0} {
   set delay_buffers [root_delay_buffers]
   if {[llength $delay_buffers] == 0} {
     break
@@ -205,8 +211,22 @@ while {[mean_clock_arrival clk_dsp slow] > $lanes_slow - 30.0} {
   incr removed
   estimate_parasitics -placement
 }
-puts [format "cts: %d root delay buffers taken off; registers' mean %.1f ps, lanes' registers %.1f ps at SS (insertion %.1f ps)" \
-  $removed [mean_clock_arrival clk_dsp slow] $lanes_slow $insertion]
+set added 0
+while {[mean_clock_arrival clk_dsp slow] < $lanes_slow - 12.0} {
+  if {$added == 10} {
+    error "cts: 10 root delay buffers leave the registers at [mean_clock_arrival clk_dsp slow] ps, lanes' registers $lanes_slow ps"
+  }
+  # add a delay buffer ahead of the register tree's root
+  set root [$block findInst clkbuf_regs_0_clk_dsp]
+  lassign [$root getLocation] root_x root_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins clkbuf_regs_0_clk_dsp/A] \
+    -location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 0.27 * ($added + 1)}]] \
+    -buffer_name clkdly_regs_$added -net_name clkdly_regs_${added}_out
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "cts: %d root delay buffers taken off and %d added; registers' mean %.1f ps, lanes' registers %.1f ps at SS (insertion %.1f ps)" \
+  $removed $added [mean_clock_arrival clk_dsp slow] $lanes_slow $insertion]
 
 # Add delay buffers at the foot, each between the port and the chain, until
 # the copies arrive at most 10 ps before the mean

@@ -3,7 +3,7 @@
 set build $::env(BUILD_ROOT)/top
 set final $build/final
 set lane $::env(BUILD_ROOT)/lane
-read_db $build/route/equ_top.odb
+read_db $build/route/equ_top_eco.odb
 source $::env(REPO_ROOT)/flow/common/backend.tcl
 source $::env(REPO_ROOT)/flow/common/checks.tcl
 read_corners {slow fast} [list $lane/views_routed/equ_lane_CORNER.lib]
@@ -11,7 +11,8 @@ read_corners {slow fast} [list $lane/views_routed/equ_lane_CORNER.lib]
 # Write the database, DEF and netlist before extraction
 write_db $final/equ_top.odb
 write_def $final/equ_top.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $final/equ_top.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $final/equ_top.v
 puts "final: wrote $final/equ_top.odb, .def and .v"
 
 # Write a layer technology for KLayout, with paths from the DEF's folder

@@ -7,7 +7,8 @@
 # signoff/equ_top_power.toml feed the grid. Its figures are estimates.
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(BUILD_ROOT)/top/place/equ_top.odb"}]
 set activity [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : 0.2}]
-set out_dir $::env(BUILD_ROOT)/top/ir_estimate
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$::env(BUILD_ROOT)/top/ir_estimate"}]
+set power_toml [expr {[info exists ::env(POWER_TOML)] ? $::env(POWER_TOML) : "$::env(REPO_ROOT)/signoff/equ_top_power.toml"}]
 file mkdir $out_dir
 read_db $odb
 source $::env(REPO_ROOT)/flow/common/backend.tcl
@@ -47,7 +48,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # Write the bumps as sources, a 0.5 um square each
-set handle [open $::env(REPO_ROOT)/signoff/equ_top_power.toml]
+set handle [open $power_toml]
 set net ""
 set sources [dict create]
 while {[gets $handle line] >= 0} {
@@ -64,7 +65,7 @@ close $handle
 set summary {}
 foreach {net_name volts} {VDD 0.7 VDDS 0.7 VSS 0.0} {
   if {![dict exists $sources $net_name]} {
-    error "ir_estimate: no bumps for $net_name in signoff/equ_top_power.toml"
+    error "ir_estimate: no bumps for $net_name in $power_toml"
   }
   set file $out_dir/$net_name.loc
   set handle [open $file w]

@@ -87,6 +87,15 @@ set m9_offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$m6_pitch - $strap_width}] -pitch [expr {2 * $m6_pitch}] \
   -offset $m8_offset -nets $m8_nets
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset -nets {VDD VSS}
+# K's west edge
+#
+# K's blockage cuts the strap pair that would stand on its west edge, so the
+# cells between K and the last pair before it (5.3 um) drew their current
+# over the M1 and M2 rails from one side, and the sign-off found the top's
+# worst VSS drop there. One more pair stands just outside that edge.
+set core_x1 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$keepout_x1 - 0.5 - $core_x1}] \
+  -number_of_straps 1 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

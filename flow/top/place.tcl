@@ -69,9 +69,119 @@ foreach net_name {VDD VSS} {
 }
 check_result "blockages above the trimmed straps" [expr {$blocked > 0}] "($blocked)"
 
+# Place each lane's clock gate under the lane's clock pin
+#
+# The gate drives the pin as the last stage of the tree. Those of lanes 4 to
+# 7 stand below R and its clamp rows.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set gate [$block findInst u_cg$lane/u_icg]
+  if {$gate eq "NULL"} {
+    error "place: no clock gate u_cg$lane/u_icg"
+  }
+  lassign [[[$block findInst u_lane$lane] findITerm clk_dsp] getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "place: u_lane$lane/clk_dsp has no pin shape"
+  }
+  set gate_y [expr {$lane < 4 ? $lane_row_bottom - 2 * $row_height : $switched_y1 - 4 * $row_height}]
+  set gate_x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
+  $gate setLocation $gate_x [ord::microns_to_dbu $gate_y]
+  $gate setPlacementStatus PLACED
+}
+puts "place: clock gates set under the lanes' clock pins"
+
+# Give every constant input a tie cell of its own
+#
+# Synthesis drives some constants through buffers, which repair_tie_fanout
+# does not look through and repair_design skips as constant nets: one BUFx2
+# drove seq_cmd_addr[3] to the eight lane links across the strip with 851 ps
+# of slew after routing. The buffers are taken out first, then each load
+# gets a tie cell next to it.
+proc tie_driven_buffers {} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+set tie_buffers 0
+while {[llength [set buffers [tie_driven_buffers]]] > 0} {
+  foreach inst $buffers {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr tie_buffers
+  }
+}
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIEHI* $master]} {
+    dict set tie_ports $master/H 1
+  } elseif {[string match TIELO* $master]} {
+    dict set tie_ports $master/L 1
+  }
+}
+foreach tie_port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 1.0 $tie_port
+}
+puts "place: $tie_buffers buffers behind tie cells taken out, ties repaired on [dict keys $tie_ports]"
+
 # Stitch the chains by location: four on clk_dsp (chains 0 to 3) and one on
 # clk_pm (chain 4). The lanes' chains pass through the top unchanged.
 stitch_scan_chains {{clk_dsp 0 4} {clk_pm 4 1}} $build/place/scan_chains.txt $synchronizers
+
+# Buffer the inputs that the stitching joined
+#
+# The ports were buffered before the chains existed, so a scan input that
+# the stitcher joins to its chain's first flop has no buffer yet. The port
+# buffers may have been resized by the timing-driven placement.
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_dsp clk_pm scan_en test_mode}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set masters {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend masters [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match BUF* [lindex $masters 0]])} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
+    -buffer_name port_buffer_$scan_buffers -net_name port_buffer_${scan_buffers}_out
+  incr scan_buffers
+}
+puts "place: $scan_buffers inputs buffered after stitching"
 estimate_parasitics -placement
 
 # Repair slew and load with test_mode and scan_en released: the case analysis

@@ -1,0 +1,89 @@
+# North clamp-enable copies on the routed tree
+
+source $::env(REPO_ROOT)/flow/common/floorplan.tcl
+
+# Find the four copies' clamp flops
+set north_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_clamp_en[4-7]_north/} [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    lappend north_flops $inst
+  }
+}
+if {[llength $north_flops] != 4} {
+  error "north: [llength $north_flops] north clamp flops, not 4"
+}
+
+# The latest rise arrival at the copies' clock pins, in ps
+proc north_arrival {corner} {
+  global north_flops
+  set latest 0.0
+  foreach inst $north_flops {
+    set latest [expr {max($latest, [clock_rise_arrival [$inst getName]/CLK $corner])}]
+  }
+  return $latest
+}
+
+# The branch's load on the clock port's net: its first buffer or the last
+# delay buffer
+proc north_foot {} {
+  foreach load [[[[ord::get_db_block] findBTerm clk_dsp] getNet] getITerms] {
+    set name [[$load getInst] getName]
+    if {$name eq "clkbuf_north_0" || [string match clkdly_north_* $name]} {
+      return $load
+    }
+  }
+  error "north: the north branch has no foot on the clock port's net"
+}
+
+# Bring the copies to the registers' mean at SS
+#
+# Delay buffers go in at the branch's foot, or come out, until the copies
+# arrive within 10 ps of the mean. refresh is the command that updates the
+# parasitics after each change. Returns the nets whose pins changed.
+proc balance_north {tag buffer_cell refresh} {
+  global lane_width
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk_dsp slow]
+  set foot_x [expr {[lane_x 3] + $lane_width + 1.5}]
+  set changed {}
+  set added 0
+  while {[north_arrival slow] < $mean - 10.0} {
+    if {$added == 20} {
+      error "north: 20 delay buffers leave the copies at [north_arrival slow] ps, mean $mean ps"
+    }
+    set foot [north_foot]
+    set name clkdly_north_${tag}_$added
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [[$foot getInst] getName]/[[$foot getMTerm] getName]] \
+      -location [list $foot_x [expr {1.5 + 0.6 * $added}]] -buffer_name $name -net_name ${name}_out
+    # the new buffer is the branch's foot now
+    set buffer [[north_foot] getInst]
+    lappend changed [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+    incr added
+    eval $refresh
+    puts [format "north: %d delay buffers added, copies at %.1f ps, mean %.1f ps at SS" $added [north_arrival slow] $mean]
+  }
+  set removed 0
+  while {[north_arrival slow] > $mean + 10.0} {
+    set foot [north_foot]
+    set buffer [$foot getInst]
+    if {![string match clkdly_north_* [$buffer getName]]} {
+      break
+    }
+    # join the port's net to the buffer's load and drop the buffer
+    set output_net [[$buffer findITerm Y] getNet]
+    set port_net [[$buffer findITerm A] getNet]
+    $foot disconnect
+    odb::dbInst_destroy $buffer
+    foreach load [$output_net getITerms] {
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbNet_destroy $output_net
+    lappend changed $port_net
+    incr removed
+    eval $refresh
+  }
+  puts [format "north: copies at %.1f ps (SS) and %.1f ps (FF), registers' mean %.1f ps and %.1f ps, %d delay buffers added, %d taken off" \
+    [north_arrival slow] [north_arrival fast] $mean [mean_clock_arrival clk_dsp fast] $added $removed]
+  return $changed
+}
