@@ -14,6 +14,7 @@ all: ci
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # project checks that CI runs at every landing
 ci: lock bench test-units lane-gpl early check-floorplan
@@ -49,14 +50,22 @@ $(BUILD)/unit/%.pass: tb/unit/%.sv $(wildcard rtl/*.sv model/*.sv tb/sim/*.sv)
 	grep -q "PASS" $(BUILD)/unit/$*.log && ! grep -q "FAIL" $(BUILD)/unit/$*.log
 	touch $@
 
-# whole sign-off of both levels, lane first
+# Whole sign-off of both levels, lane first, then the project's own checks
+#
+# The checks all run, and the target fails at the end if one failed. Each
+# step's wall time joins the flow stages' in build/stage_times.txt.
+TIMES = $(abspath $(BUILD))/stage_times.txt
+timed = start=$$(date +%s); status=0; { $(2); } || status=$$?; \
+  echo "$$(date -u +%Y-%m-%dT%H:%M:%SZ) $(1) $$(( $$(date +%s) - start )) s" >> $(TIMES); exit $$status
+
 signoff: signoff-lane signoff-top
+	$(MAKE) -k post
 
 signoff-lane: lane-final
-	signoff run signoff/equ_lane.toml -j $(JOBS)
+	$(call timed,signoff-lane,signoff run signoff/equ_lane.toml -j $(JOBS))
 
 signoff-top: top-final signoff-lane
-	signoff run signoff/equ_top.toml -j $(JOBS)
+	$(call timed,signoff-top,signoff run signoff/equ_top.toml -j $(JOBS))
 
 clean:
 	rm -rf $(BUILD)/*
@@ -83,21 +92,21 @@ TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
 # lane n's chains are top chains 5 + 4 n to 8 + 4 n
 LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shell echo $$((5 + 4 * $(n)))))
 
-.PHONY: post scan-chains scan-sim reset-x flat-timing vt-util ir-maps
+.PHONY: post scan-chains scan-sim reset-x flat-timing vt-util ir-maps clock-slew
 
-post: scan-sim reset-x flat-timing vt-util ir-maps
+post: scan-sim reset-x flat-timing vt-util ir-maps clock-slew
 
 scan-chains: lane-place
 	mkdir -p $(POST)
 	ODB=$(LANE_GPL_ODB) CHAINS=$(LANE_CHAINS) openroad -no_init -no_splash -exit scripts/scan_chain_list.tcl
 
 scan-sim: scan-chains lane-final top-final
-	scripts/scan_shift_sim.sh equ_lane $(POST)/scan_lane $(LANE_FINAL_V) -- $(LANE_CHAINS)
-	scripts/scan_shift_sim.sh equ_top $(POST)/scan_top $(TOP_FINAL_V) $(LANE_FINAL_V) -- $(TOP_CHAINS) $(LANE_CHAIN_SPECS)
+	$(call timed,scan-sim-lane,scripts/scan_shift_sim.sh equ_lane $(POST)/scan_lane $(LANE_FINAL_V) -- $(LANE_CHAINS))
+	$(call timed,scan-sim-top,scripts/scan_shift_sim.sh equ_top $(POST)/scan_top $(TOP_FINAL_V) $(LANE_FINAL_V) -- $(TOP_CHAINS) $(LANE_CHAIN_SPECS))
 
 reset-x: lane-final top-final
-	scripts/reset_x_sim.sh lane $(POST)/reset_x_lane $(LANE_FINAL_V)
-	scripts/reset_x_sim.sh top $(POST)/reset_x_top $(TOP_FINAL_V) $(LANE_FINAL_V)
+	$(call timed,reset-x-lane,scripts/reset_x_sim.sh lane $(POST)/reset_x_lane $(LANE_FINAL_V))
+	$(call timed,reset-x-top,scripts/reset_x_sim.sh top $(POST)/reset_x_top $(TOP_FINAL_V) $(LANE_FINAL_V))
 
 # every mode and corner, on the netlists and parasitics of the sign-off runs,
 # or with FLAT_FROM=flow on the flow's final netlists and extraction
@@ -108,16 +117,29 @@ FLAT_INPUTS_signoff =
 
 flat-timing:
 	mkdir -p $(POST)/flat_$(FLAT_FROM)
-	failed=0; for mode in func800 func400 shift; do for corner in slow fast; do \
+	$(call timed,flat-timing,failed=0; for mode in func800 func400 shift; do for corner in slow fast; do \
 	  log=$(POST)/flat_$(FLAT_FROM)/$${mode}_$${corner}.log; \
 	  $(FLAT_INPUTS_$(FLAT_FROM)) FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD)) MODE=$$mode CORNER=$$corner \
 	    sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	  grep "^flat_timing" $$log || tail -5 $$log; done; done; \
-	echo "flat timing: $$failed of 6 runs failed"; [ $$failed -eq 0 ]
+	echo "flat timing: $$failed of 6 runs failed"; [ $$failed -eq 0 ])
+
+# Clock slew at every pin of the top's trees, each mode and corner, on the
+# sign-off runs' netlist and parasitics, or with SLEW_FROM=flow on the flow's
+SLEW_FROM ?= signoff
+
+clock-slew:
+	mkdir -p $(POST)/clock_slew_$(SLEW_FROM)
+	$(call timed,clock-slew,failed=0; for corner in slow typical fast; do for mode in func800 func400 shift; do \
+	  log=$(POST)/clock_slew_$(SLEW_FROM)/$${mode}_$${corner}.log; \
+	  LAYOUT_FROM=$(SLEW_FROM) FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD)) MODE=$$mode CORNER=$$corner \
+	    sta -no_splash -exit scripts/check_clock_slew.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep "^check_clock_slew: $$mode $$corner" $$log || tail -5 $$log; done; done; \
+	if [ $$failed -eq 0 ]; then echo "clock slew: PASS"; else echo "clock slew: FAIL in $$failed of 9 runs"; false; fi)
 
 vt-util: lane-final top-final
-	ODB=$(LANE_FINAL)/equ_lane.odb UTIL_TARGET=54 UTIL_TOLERANCE=6 openroad -no_init -no_splash -exit scripts/check_vt_util.tcl
-	ODB=$(TOP_FINAL)/equ_top.odb openroad -no_init -no_splash -exit scripts/check_vt_util.tcl
+	$(call timed,vt-util-lane,ODB=$(LANE_FINAL)/equ_lane.odb UTIL_TARGET=54 UTIL_TOLERANCE=6 openroad -no_init -no_splash -exit scripts/check_vt_util.tcl)
+	$(call timed,vt-util-top,ODB=$(TOP_FINAL)/equ_top.odb openroad -no_init -no_splash -exit scripts/check_vt_util.tcl)
 
 # IR drop maps at 1.25 times the sign-off workload, from the whole runs'
 # voltage files
