@@ -298,6 +298,9 @@ module equ_tb;
   bit           good_valid [8];
   int           restore_blocks [8];
   int           restore_checked [8];
+  int           cut_copies [8];
+  int           cut_restores [8];
+  int           blends_cancelled [8];
   bit           restore_vs_seed [8];
   int           lane_errors [8];
   int           lms_errors [8];
@@ -379,6 +382,7 @@ module equ_tb;
   // Channel
   real ch_h0 [8];
   real ch_tilt [8];
+  real ch_ramp [8];
   int  ch_noise = 0;
 
   // Lane reset
@@ -637,9 +641,10 @@ module equ_tb;
     // block, fewer than 64 of its blended bins may show after it.
     if (blk_restore[l]) begin
       restore_blocks[l]++;
-      if (bl_state[l] == BLEND_RUN)
+      if (bl_state[l] == BLEND_RUN) begin
         bl_state[l] = BLEND_NONE;
-      else if (bl_state[l] == BLEND_WAIT && accepted + RESTORE_MARGIN < bl_earliest[l]) begin
+        blends_cancelled[l]++;
+      end else if (bl_state[l] == BLEND_WAIT && accepted + RESTORE_MARGIN < bl_earliest[l]) begin
         bl_partial[l] = 1;
         $display("cycle %0d: lane %0d restore block starts before its re-seed can end", cyc, l);
       end else if (bl_state[l] == BLEND_WAIT)
@@ -648,8 +653,12 @@ module equ_tb;
   endfunction
 
   function automatic void drop_block(int l);
-    if (blk_copy[l])
+    if (blk_copy[l]) begin
       good_valid[l] = 0;
+      cut_copies[l]++;
+    end
+    if (blk_restore[l])
+      cut_restores[l]++;
     prev_dirty[l] = blk_dirty[l];
     prev_clean[l] = 0;
     prev_failed[l] = 0;
@@ -1399,10 +1408,13 @@ module equ_tb;
   function automatic logic [127:0] channel_tap(int l, int k);
     logic [127:0] h;
     real position;
+    real value;
     h = '0;
     position = (64.0 * l + k - 255.5) / 256.0;
-    for (int v = 0; v < 8; v++)
-      set_tap_part(h, v, longint'($rtoi(ch_h0[v] + ch_tilt[v] * position + (ch_h0[v] + ch_tilt[v] * position >= 0 ? 0.5 : -0.5))));
+    for (int v = 0; v < 8; v++) begin
+      value = ch_h0[v] + ch_tilt[v] * position + ch_ramp[v] * (k - 31.5);
+      set_tap_part(h, v, longint'($rtoi(value + (value >= 0 ? 0.5 : -0.5))));
+    end
     return h;
   endfunction
 
@@ -1480,8 +1492,9 @@ module equ_tb;
     end
   endfunction
 
-  // replace bins from at_bin of a block with a new block started by an early bin_first
-  function automatic void cut_block(int l, int index, int at_bin);
+  // replace bins from at_bin of a block with a new block started by an early bin_first,
+  // whose errors reach e_max when it is not 0
+  function automatic void cut_block(int l, int index, int at_bin, int e_max);
     stim_t s;
     for (int k = at_bin; k < block_bins; k++)
       stim_q[l].delete(index);
@@ -1489,7 +1502,7 @@ module equ_tb;
       s = '0;
       s.first = k == 0;
       s.x = random_bin(300);
-      s.e = random_bin(e_amplitude);
+      s.e = random_bin(e_max > 0 ? e_max : e_amplitude);
       s.gap = k == 1 ? 1 : 0;
       stim_q[l].insert(index, s);
     end
@@ -1526,7 +1539,7 @@ module equ_tb;
     endcase
     index = base + 64 * r.edit_block + r.edit_bin;
     case (r.edit)
-      EDIT_CUT: cut_block(r.lane, index, r.edit_bin);
+      EDIT_CUT: cut_block(r.lane, index, r.edit_bin, r.edit_value);
       EDIT_STRAY: stray_bins(r.lane, index, r.edit_value, 0);
       EDIT_MISSING: stray_bins(r.lane, index, 0, 1);
       EDIT_GAP: begin
@@ -1702,6 +1715,7 @@ module equ_tb;
     for (int v = 0; v < 8; v++) begin
       ch_h0[v] = base[v];
       ch_tilt[v] = tilted ? base[v] * (v % 2 == 0 ? 0.25 : -0.2) : 0.0;
+      ch_ramp[v] = 0.0;
     end
     ch_noise = noise;
   endfunction
@@ -1711,6 +1725,7 @@ module equ_tb;
     for (int v = 0; v < 8; v++) begin
       ch_h0[v] = entries[v];
       ch_tilt[v] = 0.0;
+      ch_ramp[v] = 0.0;
     end
     ch_noise = 0;
   endfunction
@@ -2121,12 +2136,15 @@ module equ_tb;
     for (int l = 0; l < 8; l++)
       push_period(l, 6, 4 * (7 - l), 1);
     wait_cycles(200);
-    configure('{reg_word(8'h00, 5), reg_word(8'h07, 18'h2FFFF)});
+    configure('{reg_word(8'h00, 5), reg_word(8'h07, 18'h2FFFF), reg_word(8'h02, 6),
+                reg_word(8'h03, 16'h5A3C), reg_word(8'h04, 16'h0F0F)});
     wait_idle(8'hFF, 8000);
-    check(cfg_active[0].mu == 7 && armed[0], "ctl_mid_period_pending", "MU_SHIFT still 7 to the period end");
+    check(cfg_active[0].mu == 7 && cfg_active[0].pilot_blocks == 4 && armed[0], "ctl_mid_period_pending",
+          "MU_SHIFT 7 and P 4 kept to the period end, its summaries scaled for P 4");
     run_period(8'hFF, 6);
-    check(errors == mark && cfg_active[0].mu == 5, "ctl_mid_period",
-          "new MU_SHIFT from the next bin_pstart on");
+    check(errors == mark && cfg_active[0].mu == 5 && cfg_active[7].pilot_blocks == 6 &&
+          cfg_active[3].seed_a == 16'h5A3C, "ctl_mid_period",
+          "new MU_SHIFT, P and seeds from the next bin_pstart on");
   endtask
 
   // Stream errors and the pool timeout
@@ -2305,6 +2323,7 @@ module equ_tb;
   // Error monitor, last-good taps and restore
   task automatic test_restore();
     int mark;
+    int cut_marks [8][3];
     set_channel(1, 2);
     power_on(0);
     configure('{reg_word(8'h07, 3000)});
@@ -2359,10 +2378,66 @@ module equ_tb;
     check(errors == 0 && fewest_restores() >= 2, "restore_twice",
           "the block after a restore block is not clean and starts no copy");
     run_period(8'hFF, 6);
+
+    // Data block 1 fails while the re-seed blends, so data block 2 restores
+    // and cancels the blend. An early bin_first cuts that restore block, and
+    // the block it starts must carry no blended bin.
+    for (int l = 0; l < 8; l++) begin
+      cut_marks[l] = '{cut_restores[l], cut_copies[l], blends_cancelled[l]};
+      lane_errors[l] = 0;
+    end
+    mark_lanes();
+    high_error_blocks = '{1};
+    for (int l = 0; l < 8; l++) begin
+      push_period(l, 5, 4 * (7 - l), 1);
+      edit_last(l, EDIT_CUT, int'(pilot_blocks(cfg_active[l].pilot_blocks)) + 2, 10, 0);
+    end
+    wait_cycles(1);
+
+    // Data block 5 copies and is cut short, and the block that the early
+    // bin_first starts fails. Last-good is not valid, so nothing restores.
+    high_error_blocks = '{};
+    for (int l = 0; l < 8; l++) begin
+      push_request(l, REQ_DATA_BLOCK, 3, 0, 0);
+      edit_last(l, EDIT_CUT, 0, 20, 200);
+    end
+    wait_cycles(1);
+
+    // Data block 8 copies and is cut short, the block that the early
+    // bin_first starts passes and is clean, and the block after it copies
+    // and fails, so data block 10 restores.
+    high_error_blocks = '{1};
+    for (int l = 0; l < 8; l++) begin
+      push_request(l, REQ_DATA_BLOCK, 3, 0, 0);
+      edit_last(l, EDIT_CUT, 0, 20, 0);
+    end
+    wait_cycles(1);
+    high_error_blocks = '{};
+    wait_idle(8'hFF, 12000);
+    mark = 0;
+    for (int l = 0; l < 8; l++)
+      if (cut_restores[l] - cut_marks[l][0] < 1 || cut_copies[l] - cut_marks[l][1] < 2 ||
+          blends_cancelled[l] - cut_marks[l][2] < 1 || lane_errors[l] != 0)
+        mark++;
+    check(errors == 0 && mark == 0 && lanes_blended() == 8'hFF && fewest_restores() >= 2, "restore_cut_short",
+          "a cut restore block keeps its blend cancelled, a cut copy leaves last-good not valid");
+    run_period(8'hFF, 6);
+
+    // stalls between bins, then data block 5 copies and fails
+    mark_lanes();
+    stall_percent = 20;
+    high_error_blocks = '{5};
+    run_period(8'hFF, 7);
+    high_error_blocks = '{};
+    stall_percent = 0;
+    check(errors == 0 && fewest_restores() >= 1, "restore_with_stalls",
+          "stalls between bins change no judgement of a block");
+    run_period(8'hFF, 6);
   endtask
 
   // Re-seed of small and singular models, and the determinant floor
   task automatic test_reseed_edges();
+    int steep;
     power_on(0);
     configure('{reg_word(8'h80, 0)});
     wait_ctl();
@@ -2374,6 +2449,16 @@ module equ_tb;
     run_period(8'hFF, 5);
     run_period(8'hFF, 5);
     check(errors == 0 && lanes_blended() == 8'hFF, "reseed_small_one_shift", "determinant 11264j, sh = -1");
+
+    // determinants 8192j and 8192, where one left shift lands on 2^14 exactly
+    set_flat_channel('{2.0, 2.0, 0.0, 0.0, 0.0, 0.0, 2.0, 2.0});
+    mark_lanes();
+    run_period(8'hFF, 5);
+    check(errors == 0 && lanes_blended() == 8'hFF, "reseed_range_edge_im", "determinant 8192j, sh = -1, dn = 16384j");
+    set_flat_channel('{2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 4.0, 0.0});
+    mark_lanes();
+    run_period(8'hFF, 5);
+    check(errors == 0 && lanes_blended() == 8'hFF, "reseed_range_edge_re", "determinant 8192, sh = -1, dn = 16384");
 
     // determinant 4096j, two left shifts
     set_flat_channel('{2.0, 2.0, 0.0, 0.0, 0.0, 0.0, 1.0, 1.0});
@@ -2421,6 +2506,19 @@ module equ_tb;
     run_period(8'hFF, 5);
     run_period(8'hFF, 5);
     check(errors == 0 && lanes_blended() == 8'hFF, "reseed_after_skip", "blends resume with a regular channel and P 6");
+
+    // H_xy climbs 5 per bin in every lane, so lane 0 gets M_xy.re = -32768 and
+    // an adjugate entry -M_xy.re that must saturate to 32767
+    set_flat_channel('{15.0, 0.0, 0.0, 0.0, 0.0, 0.0, 15.0, 0.0});
+    ch_ramp[2] = 5.0;
+    mark_lanes();
+    run_period(8'hFF, 5);
+    steep = 0;
+    for (int l = 0; l < 8; l++)
+      if (slope_part(last_summary[l], 2) * 7 > 32768 && mean_part(last_summary[l], 2) == 0)
+        steep++;
+    check(errors == 0 && steep == 8 && lanes_blended() == 8'hFF, "reseed_saturated_centre",
+          "slope of H_xy 5 per bin, lane 0 takes M_xy.re = -32768");
   endtask
 
   // Bring-up of lanes 4 to 7 under packets, and isolation during their summaries
