@@ -209,8 +209,9 @@ Top units
        the copies' own reset synchronizer.
    * - clock gates
      - ``equ_clock_gate``
-     - One kit ICG per lane. Lanes 4 to 7 are enabled by the power state
-       machine, lanes 0 to 3 by a register that is 1 from reset on.
+     - One kit ICG per lane, an ICGx5, placed under the lane's clock pin as
+       the last stage of the tree. Lanes 4 to 7 are enabled by the power
+       state machine, lanes 0 to 3 by a register that is 1 from reset on.
    * - synchronizers
      - ``equ_sync``, ``equ_reset_sync``
      - Two-stage synchronizers of the handshake, and the reset synchronizers.
@@ -425,7 +426,11 @@ M5 or M6 up to M8 or M9 cannot pass an M8 or M6 strap of the other net. Every
 crossing of an M9 strap with a lane pin, and of an M8 strap with a top M5
 strap, then has its stack. Cells are kept out of the last 1.5 um below the
 lane row wherever an M5 strap is cut short for a lane pin, since the rails
-there would reach the next strap only over M1 and M2.
+there would reach the next strap only over M1 and M2. K's blockage removes
+the M5 strap pair that would stand on its west edge, so one more pair stands
+just outside that edge. Without it the cells within 5.3 um of K were fed
+over the rails from one side, and the sign-off found the top's worst VSS
+drop there.
 
 Bumps lie on a 50 um grid, 12 columns by 7 rows, VSS alternating with the
 supply, VDDS only over R. The top row lies on the north channel's centre line
@@ -441,12 +446,27 @@ reset synchronizer sit in a small region at the strip's west end, so that
 clk_pm's tree stays short. The four north clamp-enable copies are off the
 clk_dsp tree: a buffer chain from the clock port up the always-on half of
 the lane 3/4 channel and along the north channel clocks them, with delay
-buffers at its foot that bring them to the registers' mean arrival, set once
-on the placement's estimate and again by the ECO on the routed wires. The
+buffers at its foot that bring them to the registers' mean arrival, set on
+the placement's estimate, again on the global routes and last by the ECO on
+the extracted wires. The
 top's M5 straps stop 1.5 um short of the lane row where a lane's south pin
 on M5 stands within 0.3 um of them, and the via stacks from M5 to M8 and
 from the lanes' M6 pins to M9 have at most four rows or columns of cuts, so
 that no M6 or M7 pad is wider than 640 nm.
+
+Each lane clock pin is driven by its lane's clock gate, an ICGx5 placed
+right under the pin. The lane's timing views are written for a clock edge of
+75 ps at SS, 55 ps at TT and 45 ps at FF at that pin, and their clock tree
+arcs hold only for that edge, so the slew at every lane clock pin must stay
+at or below the value of its corner. The first routed tops drove the pins
+from ICGx1 cells with 270 to 615 ps of slew at SS, which left flat timing
+44.5 ps short of hold inside lane 3.
+
+Every constant input of the top has a tie cell of its own next to it.
+Synthesis drives some constants through a buffer, which the tie repair does
+not look through and slew repair skips, so the placement stage takes those
+buffers out first (one had driven the eight lane links' ``cmd_addr[3]``
+registers across the strip with 851 ps of slew).
 
 Budgets
 -------
