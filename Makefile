@@ -92,9 +92,9 @@ TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
 # lane n's chains are top chains 5 + 4 n to 8 + 4 n
 LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shell echo $$((5 + 4 * $(n)))))
 
-.PHONY: post scan-chains scan-sim reset-x flat-timing vt-util ir-maps clock-slew
+.PHONY: post scan-chains scan-sim reset-x flat-timing vt-util ir-total ir-total-cases ir-maps clock-slew
 
-post: scan-sim reset-x flat-timing vt-util ir-maps clock-slew
+post: scan-sim reset-x flat-timing vt-util ir-total ir-maps clock-slew
 
 scan-chains: lane-place
 	mkdir -p $(POST)
@@ -141,12 +141,33 @@ vt-util: lane-final top-final
 	$(call timed,vt-util-lane,ODB=$(LANE_FINAL)/equ_lane.odb UTIL_TARGET=54 UTIL_TOLERANCE=6 openroad -no_init -no_splash -exit scripts/check_vt_util.tcl)
 	$(call timed,vt-util-top,ODB=$(TOP_FINAL)/equ_top.odb openroad -no_init -no_splash -exit scripts/check_vt_util.tcl)
 
-# IR drop maps at 1.25 times the sign-off workload, from the whole runs'
-# voltage files
+# Static IR drop of both levels per rail at 1.25 times the peak draw, and
+# its maps, from the whole runs' results
 IR_MAPS := $(POST)/ir
-ir-maps:
+IR_TOTAL := $(IR_MAPS)/ir_total.json
+IR_PYTHON := openroad -python -no_splash -exit
+IR_INPUTS := --top $(BUILD)/signoff/equ_top --lane $(BUILD)/signoff/equ_lane --odb $(TOP_FINAL)/equ_top.odb
+
+ir-total:
 	mkdir -p $(IR_MAPS)
-	for net in VDD VSS; do ground=$$([ $$net = VSS ] && echo --ground); \
-	  scripts/ir_map.py $(BUILD)/signoff/equ_lane/ir/$$net.voltage.csv $(IR_MAPS)/equ_lane_$$net.png $$ground || exit 1; done
-	for net in VDD VDDS VSS; do ground=$$([ $$net = VSS ] && echo --ground); \
-	  scripts/ir_map.py $(BUILD)/signoff/equ_top/ir/$$net.voltage.csv $(IR_MAPS)/equ_top_$$net.png $$ground || exit 1; done
+	$(call timed,ir-total,$(IR_PYTHON) scripts/ir_total.py $(IR_INPUTS) --json $(IR_TOTAL))
+
+# the total on bad inputs, each of which must fail
+ir-total-cases:
+	for case in top/VDDS=ir_drops_tripled top/VSS=ir_lane_row_missing lane/VDD=ir_line_cut; do \
+	  if $(IR_PYTHON) scripts/ir_total.py $(IR_INPUTS) --case $${case%=*}=tests/cases/$${case#*=}.awk; then \
+	    echo "ir_total passed the bad case $$case"; exit 1; fi; done
+
+ir-maps: ir-total
+	$(call timed,ir-maps,$(IR_PYTHON) scripts/ir_map.py $(IR_MAPS)/VDDS.grid.csv $(IR_MAPS)/equ_top_VDDS.png --net VDDS --solve \
+	  --odb $(TOP_FINAL)/equ_top.odb --sources signoff/equ_top_power.toml \
+	  --instances $(BUILD)/signoff/equ_top/power/instances.tsv \
+	  --macro-report equ_lane=$(BUILD)/signoff/equ_lane/report.json \
+	  --scale-json $(IR_TOTAL) --full-scale 2.0 --title equ_top --source "own analysis of the final database" && \
+	for net in VDD VSS; do \
+	  $(IR_PYTHON) scripts/ir_map.py $(BUILD)/signoff/equ_top/ir/$$net.voltage.csv $(IR_MAPS)/equ_top_$$net.png \
+	    --odb $(TOP_FINAL)/equ_top.odb --scale-json $(IR_TOTAL) --full-scale 2.0 --title equ_top \
+	    --source "the top's sign-off run" || exit 1; \
+	  $(IR_PYTHON) scripts/ir_map.py $(BUILD)/signoff/equ_lane/ir/$$net.voltage.csv $(IR_MAPS)/equ_lane_$$net.png \
+	    --odb $(LANE_FINAL)/equ_lane.odb --scale-json $(IR_TOTAL) --full-scale 1.0 --title equ_lane \
+	    --source "the lane's sign-off run" || exit 1; done)

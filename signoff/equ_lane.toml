@@ -14,9 +14,12 @@ sdc = ["sdc/equ_lane_func.sdc"]
 name = "shift"
 sdc = ["sdc/equ_lane_shift.sdc"]
 
+# The SRAM's view without its power tables (make kit), so that each instance
+# counts exactly the 3 mW of macro_mw and not the view's 5.5 mW on top
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
+lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
