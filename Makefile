@@ -92,9 +92,9 @@ TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
 # lane n's chains are top chains 5 + 4 n to 8 + 4 n
 LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shell echo $$((5 + 4 * $(n)))))
 
-.PHONY: post scan-chains scan-sim reset-x flat-timing vt-util ir-total ir-total-cases ir-maps clock-slew
+.PHONY: post scan-chains scan-sim reset-x x400g x400g-case flat-timing vt-util ir-total ir-total-cases ir-maps clock-slew
 
-post: scan-sim reset-x flat-timing vt-util ir-total ir-maps clock-slew
+post: scan-sim reset-x x400g flat-timing vt-util ir-total ir-maps clock-slew
 
 scan-chains: lane-place
 	mkdir -p $(POST)
@@ -107,6 +107,17 @@ scan-sim: scan-chains lane-final top-final
 reset-x: lane-final top-final
 	$(call timed,reset-x-lane,scripts/reset_x_sim.sh lane $(POST)/reset_x_lane $(LANE_FINAL_V))
 	$(call timed,reset-x-top,scripts/reset_x_sim.sh top $(POST)/reset_x_top $(TOP_FINAL_V) $(LANE_FINAL_V))
+
+# 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is
+# off, and its bad input (one clamp gate bypassed), which must fail. Each
+# compile takes about 7 GB, so the two do not run side by side.
+x400g: lane-final top-final
+	$(call timed,x400g,scripts/x400g_sim.sh $(POST)/x400g $(TOP_FINAL_V) $(LANE_FINAL_V))
+
+x400g-case: lane-final top-final
+	status=0; X400G_CASE=tests/cases/x400g_clamp_bypass.sed \
+	  scripts/x400g_sim.sh $(POST)/x400g_case $(TOP_FINAL_V) $(LANE_FINAL_V) || status=$$?; \
+	test $$status -eq 1 && grep -q "unknown in always-on register top u_link5/pool_sum_valid" $(POST)/x400g_case/sim.log
 
 # every mode and corner, on the netlists and parasitics of the sign-off runs,
 # or with FLAT_FROM=flow on the flow's final netlists and extraction
