@@ -447,8 +447,8 @@ clk_pm's tree stays short. The four north clamp-enable copies are off the
 clk_dsp tree: a buffer chain from the clock port up the always-on half of
 the lane 3/4 channel and along the north channel clocks them, with delay
 buffers at its foot that bring them to the registers' mean arrival, set on
-the placement's estimate, again on the global routes and last by the ECO on
-the extracted wires. The
+the placement's estimate by the tree stage and again by the ECO on the
+extracted wires. The
 top's M5 straps stop 1.5 um short of the lane row where a lane's south pin
 on M5 stands within 0.3 um of them, and the via stacks from M5 to M8 and
 from the lanes' M6 pins to M9 have at most four rows or columns of cuts, so

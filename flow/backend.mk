@@ -66,8 +66,7 @@ top-cts: top-place lane-views
 
 top-route: top-cts
 	$(STAGE) top-route $(TOP_BUILD)/route/stamp \
-	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl \
-	  $(REPO_ROOT)/flow/top/north.tcl $(REPO_ROOT)/flow/common/floorplan.tcl -- \
+	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/route && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/route.log $(REPO_ROOT)/flow/top/route.tcl"
 

@@ -14,7 +14,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # stops after 20 iterations: about 40 markers at the lanes' south edges, where
 # the top's M5 straps end 0.15 um below the lanes' M5 pins, no longer fall
 # after the tenth.
-set_thread_count 8
+set_thread_count 12
 detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1
 set_thread_count $::env(NUM_CORES)
 

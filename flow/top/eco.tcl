@@ -131,7 +131,7 @@ global_route -end_incremental
 #
 # If the router still stops on a net that it kept, every wire is destroyed
 # and the whole block is routed again on the same guides.
-set_thread_count 8
+set_thread_count 12
 if {[catch {detailed_route -output_drc $build/route/eco_drc.rpt -verbose 1} message]} {
   puts "eco: detailed route stopped ($message), routing every net again"
   foreach net [$block getNets] {

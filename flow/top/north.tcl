@@ -39,8 +39,11 @@ proc north_foot {} {
 #
 # Delay buffers go in at the branch's foot, or come out, until the copies
 # arrive within 10 ps of the mean. refresh is the command that updates the
-# parasitics after each change. Returns the nets whose pins changed.
-proc balance_north {tag buffer_cell refresh} {
+# parasitics after each change. With use_odb set, each buffer is made in the
+# database and left for the next legalization, since insert_buffer's own
+# legalization crashed on the global routes (SIGFPE in pointOffMacro). Returns
+# the nets whose pins changed.
+proc balance_north {tag buffer_cell refresh {use_odb 0}} {
   global lane_width
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk_dsp slow]
@@ -53,8 +56,22 @@ proc balance_north {tag buffer_cell refresh} {
     }
     set foot [north_foot]
     set name clkdly_north_${tag}_$added
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [[$foot getInst] getName]/[[$foot getMTerm] getName]] \
-      -location [list $foot_x [expr {1.5 + 0.6 * $added}]] -buffer_name $name -net_name ${name}_out
+    set location [list $foot_x [expr {1.5 + 0.6 * $added}]]
+    if {$use_odb} {
+      set port_net [$foot getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+      set output_net [odb::dbNet_create $block ${name}_out]
+      $output_net setSigType CLOCK
+      $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+      $buffer setPlacementStatus PLACED
+      $foot disconnect
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $output_net
+      $foot connect $output_net
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [[$foot getInst] getName]/[[$foot getMTerm] getName]] \
+        -location $location -buffer_name $name -net_name ${name}_out
+    }
     # the new buffer is the branch's foot now
     set buffer [[north_foot] getInst]
     lappend changed [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]

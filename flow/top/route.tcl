@@ -28,20 +28,6 @@ global_route -congestion_iterations 50 -congestion_report_file $build/route/cong
 estimate_parasitics -global_routing
 report_corners "global route" $build/route/timing_global.txt
 
-# Balance the north clamp-enable copies on the global routes
-#
-# The tree stage balances them on the placement's wire estimate, which the
-# routed branch beat by over 100 ps in the third routed top.
-source $::env(REPO_ROOT)/flow/top/north.tcl
-global_route -start_incremental
-balance_north route BUFx12_ASAP7_75t_L {
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # Repair timing on the global routes, with scan_en released as in the tree
 # stage
 #
