@@ -1,6 +1,84 @@
 Lane sign-off
 =============
 
+The whole sign-off of the lane, ``signoff run signoff/equ_lane.toml -j 4
+--record``, run at commit ``7a33f75`` with the locked limits of that commit
+(block-rate goals at 128 cycles, die area at the frozen outline), the bench
+of ``83960eb`` and the SRAM's view without power tables. The layout is the
+one of ``c23ce48`` (no lane input has changed since ``a0f3d18``). It says
+SIGNOFF PASS. These are the tool's own lines, without the items' notes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  structure    6 of 6 items passed, 85 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 127 s
+   PASS  lvs          7 of 7 items passed, 301 s
+   PASS  routing      6 of 6 items passed, 1745 s
+   PASS  macros       7 of 7 items passed, 1745 s
+   PASS  equiv        6 of 6 items passed, 3054 s
+   PASS  bench        15 of 15 items passed, 3055 s
+   PASS  crossings    2 of 2 items passed, 3064 s
+   PASS  electrical   13 of 13 items passed, 3196 s
+   PASS  parasitics   3 of 3 items passed, 3197 s
+   PASS  slack        36 of 36 items passed, 3200 s
+   PASS  corners      11 of 11 items passed, 3200 s
+   PASS  coverage     3 of 3 items passed, 3393 s
+   PASS  power        3 of 3 items passed, 3425 s
+   PASS  exceptions   3 of 3 items passed, 3622 s
+   PASS  constrained  19 of 19 items passed, 3623 s
+   PASS  clocks       10 of 10 items passed, 3623 s
+   PASS  sdc          20 of 20 items passed, 3624 s
+   PASS  rtl          6 of 6 items passed, 3721 s
+   PASS  drc          3 of 3 items passed, 4295 s
+   PASS  gatesim      24 of 24 items passed, 4456 s
+   PASS  ir           2 of 2 items passed, 4477 s
+   PASS  mutants      2 of 2 items passed, 4644 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS equ_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``d8d2a5f``
+     - ``7a33f75``
+   * - Verdict
+     - OPEN (goal ``bench_block_cycles`` against 64)
+     - PASS
+   * - Mutants, all / control
+     - 26 of 30 / 14 of 20
+     - 29 of 30 / 19 of 20
+   * - Coverage, lines / branches
+     - 99.3% / 98.4%
+     - 99.56% / 98.83%
+   * - Power on the workload at TT
+     - 81.2 mW (each SRAM at 8.5 mW)
+     - 42.5 mW (each SRAM at 3 mW)
+   * - IR drop, VDD / VSS
+     - 0.48% / 0.45%
+     - 0.47% / 0.36%
+   * - Setup at SS / hold at FF
+     - +8.3 / +5.6 ps
+     - +8.3 / +5.6 ps
+
+The earlier runs read the kit's SRAM view with its power tables and then
+added the 3 mW of ``macro_mw``, so each SRAM counted 8.5 mW: the power and
+IR figures of the earlier runs below overstate the lane's draw. The power and
+IR figures rest on the SRAM's typical-only model and are estimates.
+
+Earlier run
+-----------
+
 The whole sign-off of the lane, ``make signoff-lane`` (``signoff run
 signoff/equ_lane.toml -j 4``), run at commit ``d8d2a5f`` on the lane rebuilt
 from synthesis to its timing views on a new machine at ``c23ce48`` (no lane

@@ -10,7 +10,7 @@ equ_lane,excepted_endpoints,8
 equ_lane,exceptions,4
 equ_lane,hold_slack_ns,0.00562
 equ_lane,period_ns,1
-equ_lane,power_mw,81.2177
+equ_lane,power_mw,42.5438
 equ_lane,setup_slack_ns,0.008266
 equ_lane,synth_cells,60257
 equ_lane,timed_endpoints,23184

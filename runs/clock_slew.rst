@@ -1,0 +1,84 @@
+Clock slew of the top's trees
+=============================
+
+``make clock-slew`` runs ``scripts/check_clock_slew.tcl`` in one OpenSTA
+session for each corner (SS, TT, FF) and mode (func800, func400, shift), on
+the sign-off's netlist and parasitics of the top with the lane's timing view
+of that corner. It reads the slew, the worse of rise and fall, at every pin of
+the clock trees of ``clk_dsp`` and ``clk_pm``: ports, buffers, clock gates,
+lane clock pins, and register and macro clock pins. Zero pins, a clock that
+reaches no pin, or a missing input is a failure.
+
+Limits
+------
+
+Every lane clock pin (``u_lane*/clk_dsp``) is held to the slew at which the
+lane's timing view of that corner was written, because the view's clock
+tree arcs and register checks hold for that edge only. The values are set
+once in ``flow/common/clock_slew.tcl``, which the lane's view stage and the
+check both read: 75 ps at SS, 55 ps at TT and 45 ps at FF. Every other pin is
+held to the sign-off's clock-pin limit of 60 ps at TT, scaled to SS and FF by
+the output transition of the tree buffer (BUFx12_ASAP7_75t_L, 20 ps in, 20 fF
+out, the worse of rise and fall) that the script reads from the kit's Liberty
+on every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Buffer's transition, rise / fall
+     - Ratio to TT
+     - Limit, other pins
+   * - TT
+     - 20.32 / 18.49 ps
+     - 1.000
+     - 60.0 ps
+   * - SS
+     - 29.34 / 25.98 ps
+     - 1.444
+     - 86.6 ps
+   * - FF
+     - 15.79 / 14.82 ps
+     - 0.777
+     - 46.6 ps
+
+A ``set_max_transition`` on a clock in a mode's SDC would lower the limit at
+every pin of that clock's tree. The SDCs set none.
+
+Third routed top
+----------------
+
+On the sign-off run of ``d234bff`` the check fails in all nine runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pins (func800)
+     - Over
+     - Worst pin
+   * - SS
+     - 7,036
+     - 136
+     - ``u_lane3/clk_dsp`` 615.3 ps (at most 75.0)
+   * - TT
+     - 7,036
+     - 197
+     - ``u_lane3/clk_dsp`` 411.2 ps (at most 55.0)
+   * - FF
+     - 7,036
+     - 240
+     - ``u_lane3/clk_dsp`` 311.9 ps (at most 45.0)
+
+At SS all eight lane clock pins (264 to 615 ps) and 15 of the 16 gate pins
+are over, and 113 leaf buffer inputs (up to 200 ps, on the level above the
+leaves, whose nets spread 13 to 21 leaf buffers over up to 130 um of wire).
+No register clock pin is over at SS or TT; one (``u_clamp_en4_north``) is
+over at FF. The lane clock gates are now ICGx5 cells under the lanes' clock
+pins, and the tree has a buffer every 50 um of wire (``runs/top_backend.rst``).
+
+The check also fails on its bad inputs: an SDC that limits ``clk_pm``'s
+clock paths to 10 ps (``tests/cases/clock_slew_tight_clk_pm.sdc``, 207
+violations at TT instead of 197), an SDC whose clocks are virtual
+(``tests/cases/clock_slew_virtual_clocks.sdc``, no tree to check), and a
+missing SPEF.
