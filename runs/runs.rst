@@ -230,3 +230,44 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - north copies balanced and 267 hold buffers, but the detailed route
        broke on untouched clock nets; left out of the chain
        (``top_backend.rst``)
+   * - ``808fba5`` (scratch, ECO test)
+     - top ECO on the third routed top, extraction in a session of its own
+     - -11.8 before, +5.0 after (repair's estimate)
+     - -8.5 before, +8.0 after
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 358 cells changed, 4,156 nets rerouted in 48 minutes; an extraction in
+       the ECO's own session had left 146,815 violations at 10% of the
+       router's first pass (``top_backend.rst``)
+   * - ``23d18c4``
+     - top placement
+     - +1.7 / 0
+     - n/a
+     - n/a
+     - n/a
+     - 37,530
+     - 5,391.6
+     - gates under the lane clock pins, ties at each constant load; K strap:
+       static IR estimate VSS 1.18% (was 1.36%)
+   * - ``23d18c4``
+     - top clock tree, repaired
+     - +9.8 / 0
+     - +14.8
+     - n/a
+     - n/a
+     - 41,772
+     - 5,782.3
+     - lanes balanced, 3,734 hold buffers (was 4,874), none on the bin inputs
+       (``hold_buffers.rst``)
+   * - ``751bf41``
+     - top global route, repaired
+     - -15.6 / -35
+     - -6.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - -151.4 ps before repair (the clamp reset's recovery to the north copies);
+       581 hold buffers (was 1,585)
