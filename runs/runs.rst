@@ -271,3 +271,14 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - n/a
      - -151.4 ps before repair (the clamp reset's recovery to the north copies);
        581 hold buffers (was 1,585)
+   * - ``3dc1769``
+     - top detailed route, ECO and final (extracted)
+     - +2.6 / 0
+     - +6.3
+     - n/a
+     - 1 after the route, 0 after the ECO
+     - 42,759
+     - 5,884.0
+     - ECO in the chain: north copies to the mean, one setup endpoint sized,
+       92 hold buffers; two slew misses on nets over R to lane 6's north copy
+       (``top_backend.rst``); the whole sign-off judges this layout

@@ -1,6 +1,129 @@
 Top back end: clock tree, routing and final database
 ====================================================
 
+Fourth pass
+-----------
+
+The top was taken from synthesis to GDS again with the changes of
+``23d18c4`` to ``751bf41``, against the flat timing, clock slew, hold buffer
+and IR findings of the third pass: the lane clock gates are ICGx5 cells
+placed under the lanes' clock pins, the lanes' views are written for a 75 ps
+clock edge at SS, constants get a tie cell at each load, the tree has a buffer
+every 50 um of wire, the lanes are balanced on one another and the register
+tree on the lanes (``hold_buffers.rst``), K's west edge has its own strap
+pair, and the ECO runs in the chain. Figures are the flow's own, setup at SS
+and hold at FF in ``func800``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Overflow or markers
+     - Run time
+   * - Placement, setup repaired (ideal clock)
+     - 37,530
+     - +1.7 / 0
+     - n/a
+     - n/a
+     - 28 min
+   * - Tree built and balanced, before repair
+     - n/a
+     - -18.3 / -968
+     - -50.1 / -3,843
+     - n/a
+     - n/a
+   * - Tree stage, after repair (3,734 hold buffers)
+     - 41,772
+     - +9.8 / 0
+     - +14.8 / 0
+     - n/a
+     - 17 min
+   * - Global route
+     - n/a
+     - -151.4 / -53,281
+     - -28.1 / -1,683
+     - overflow 0
+     - n/a
+   * - Global route, after repair (275 repair and 581 hold buffers)
+     - n/a
+     - -15.6 / -35
+     - -6.3 / -219
+     - overflow 0
+     - 22 min
+   * - Detailed route (12 threads)
+     - 42,650
+     - n/a
+     - n/a
+     - 1 marker (M4 at K's west edge)
+     - 68 min
+   * - ECO on the extracted wires (4 north delay buffers, 92 hold buffers, 4 resized)
+     - 42,759
+     - -12.5 before, +8.0 after (repair's estimate)
+     - +0.5 before, +8.1 after
+     - 0 markers
+     - 47 min
+   * - Final, extracted (func800 and func400)
+     - 42,759
+     - +2.6 / 0
+     - +6.3 / 0
+     - n/a
+     - 4 min
+
+Placement took out 53 buffers that synthesis had put behind tie cells and
+gave every constant load a tie cell of its own; it buffered the five scan
+inputs (``scan_in[0]`` to ``scan_in[4]``) that the stitching joins to the
+top's chains after the ports were buffered. Before the global route the
+clock tree's placement estimate put the north clamp-enable copies on the
+registers' mean (537.4 against 535.2 ps at SS); on the global routes they
+came 65 ps early (503 against 569 ps), which the ECO corrects.
+
+Balancing the copies on the global routes was tried twice in this pass and
+taken out: inside the router's incremental mode the repair that follows
+stopped on ``[ERROR EST-0104] inconsistent parasitics state``, and with
+``insert_buffer`` the buffer's own legalization crashed (SIGFPE in
+``dpl::Opendp::pointOffMacro``); a full global route after each buffer left
+``EST-0026 Missing route to pin`` warnings and the same EST-0104.
+
+What it shows
+~~~~~~~~~~~~~
+
+- The tree now meets the lanes: 3,734 hold buffers at the tree stage (4,874
+  in the third pass), 581 at global route (1,585), none on the bin inputs.
+  The global route's worst setup path before repair was the clamp reset's
+  recovery from the strip to the north copies (-151.4 ps); after repair the
+  worst was -15.6 ps (-37.3 in the third pass).
+- Detailed routing at 12 threads took 68 minutes and ended with one marker,
+  an M4 spacing to K's blockage at its west edge, where the new strap pair
+  leaves 0.19 um; the ECO's reroute cleared it.
+- The ECO extracted the routed wires in a session of its own, balanced the
+  north copies (75 ps early on the routed wires: 4 BUFx4 took them to 543.8
+  ps against the registers' mean of 543.1 ps at SS, 335.5 against 336.4 ps at
+  FF), repaired one setup endpoint of -12.5 ps by sizing, added 92 hold
+  buffers and rerouted 2,092 nets (those of 113 changed cells and their
+  neighbours) with no marker left.
+- The final stage's extraction gives +2.6 ps of setup at SS and +6.3 ps of
+  hold at FF in both functional modes. Its electrical report lists two slew
+  misses on nets from the strip to lane 6's north clamp-enable copy (475 and
+  447 ps against 320): these nets cross region R, where no always-on
+  repeater may stand, over 285 um.
+
+The ECO stage, first tried on the third routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the third routed top the rewritten ECO stage first ran its
+extraction in its own session, as before. Its detailed route then reported
+146,815 violations at 10% of its first pass, against 858 in a full route of
+the same block: the extraction reorders the database's wires, and the router
+treated most of them as violations, which explains the earlier stop on nets
+that the ECO had not touched. With the extraction in a session of its own
+(``flow/top/eco_extract.tcl``) the same ECO changed 358 cells, rerouted 4,156
+nets in 48 minutes and left no marker (repair's estimate: setup -11.8 to
++5.0 ps, hold -8.5 to +8.0 ps).
+
+
 Third pass
 ----------
 
