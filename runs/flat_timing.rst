@@ -1,6 +1,54 @@
 Flat timing of the whole hierarchy
 ==================================
 
+Fourth run
+----------
+
+``make flat-timing`` (``FLAT_FROM=signoff``: the top's netlist and parasitics
+as the sign-off extracted them, the lane's from its own sign-off run) on the
+fourth routed top (``a6c4fb6``) and the lane of ``7a33f75``, one corner a
+session. The same six runs on the flow's extraction gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func800
+     - +2.6 / +0.9
+     - +266.8 / -1.7
+   * - func400
+     - +2.6 / +0.9
+     - +272.1 / -1.7
+   * - shift
+     - +672.2 / +30.0
+     - +823.7 / +2.9
+
+Lane 3's hold miss at SS (-44.5 ps in the third run) is gone with the ICGx5
+gates under the lanes' clock pins. Both FF misses are one path, from lane 2's
+reducer to its link:
+
+.. code-block:: text
+
+   Startpoint: u_lane2/u_reducer/sum_data[40]$_DFFE_PP_
+   Endpoint: u_link2/pool_sum_data[40]$_DFF_P_
+   144.7 ^ u_cg2/u_icg/GCLK (ICGx5_ASAP7_75t_R)       slew 18.8 ps
+   299.9 ^ u_lane2/u_reducer/sum_data[40]$_DFFE_PP_/CLK
+    -1.7   slack (VIOLATED)
+
+The top's own analysis, on the lane's fast view, put this path at +6.3 ps or
+more after its repair. The view is written for a 45 ps clock edge at the
+lane's pin, while the ICGx5 drives the pin with about 19 ps at FF, so the
+view's clock tree arcs, and with them the lane's outputs, come a few ps later
+than flat timing finds. The third run's FF misses on lane 4's busy line into
+its north copy (-24.0 ps) and on lane 5's summary beats (-21.2 ps) had the
+same kind of cause on a larger scale: the ICGx1 gates' slow edges and the
+lanes' arrivals 40 to 70 ps apart. Neither remains. The fix is to write each
+corner's view for the slew that the gates give (the clock slew check reads at
+most 67.7, 45.1 and 33.5 ps at the lane pins at SS, TT and FF, and less on
+most lanes) and let the top's repair see it.
+
 Third run
 ---------
 

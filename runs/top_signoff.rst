@@ -1,6 +1,71 @@
 Top sign-off
 ============
 
+Fourth routed top
+-----------------
+
+The whole sign-off of the top, ``signoff run signoff/equ_top.toml -j 12
+--record``, on the routed top of commit ``a6c4fb6`` (the fourth pass, with
+its ECO) and the lane's routed views, was killed by the
+kernel's out-of-memory killer after 65 minutes (``Out of memory: Killed
+process (python3) ... anon-rss:10022500kB``), while its routing and DRC
+checks ran: flat timing and the clock slew check had been started beside it
+on the same machine. It printed no verdict. These are the tool's own lines up
+to that point (failing items cut at 200 characters, the pending reason
+shortened to ``[open]``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  structure    6 of 6 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 97 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 668 s
+   PASS  placement    4 of 4 items passed, 727 s
+   PASS  coverage     3 of 3 items passed, 735 s
+   PASS  gatesim      24 of 24 items passed, 751 s
+   PASS  mutants      2 of 2 items passed, 913 s
+   PASS  rtl          7 of 7 items passed, 1108 s
+   PASS  lvs          7 of 7 items passed, 1474 s
+   PASS  crossings    8 of 8 items passed, 1553 s
+   PASS  grid         9 of 9 items passed, 1910 s
+   PASS  power        4 of 4 items passed, 2011 s
+   PASS  macros       7 of 7 items passed, 2067 s
+   PASS  parasitics   3 of 3 items passed, 2352 s
+   OPEN  electrical   10 of 19 items passed, 2352 s
+           fail slew/func800/SS: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4751 ns (at most 0.32), wire12323/A 0.446 ns (at most 0.32) [open]
+           fail slew/func800/TT: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4453 ns (at most 0.32), wire12323/A 0.4444 ns (at most 0.32) [open]
+           fail slew/func800/FF: 2 pins over; worst wire12323/A 0.4468 ns (at most 0.32), u_clamp_en6_north/place7287/A 0.4304 ns (at most 0.32) [open]
+           fail slew/func400/SS: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4751 ns (at most 0.32), wire12323/A 0.446 ns (at most 0.32) [open]
+           fail slew/func400/TT: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4453 ns (at most 0.32), wire12323/A 0.4444 ns (at most 0.32) [open]
+           fail slew/func400/FF: 2 pins over; worst wire12323/A 0.4468 ns (at most 0.32), u_clamp_en6_north/place7287/A 0.4304 ns (at most 0.32) [open]
+           fail slew/shift/SS: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4751 ns (at most 0.32), wire12323/A 0.446 ns (at most 0.32) [open]
+           fail slew/shift/TT: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4453 ns (at most 0.32), wire12323/A 0.4444 ns (at most 0.32) [open]
+           fail slew/shift/FF: 2 pins over; worst wire12323/A 0.4468 ns (at most 0.32), u_clamp_en6_north/place7287/A 0.4304 ns (at most 0.32) [open]
+   PASS  slack        63 of 63 items passed, 2354 s
+   PASS  corners      14 of 14 items passed, 2354 s
+   PASS  ir           3 of 3 items passed, 3685 s
+   PASS  clocks       24 of 24 items passed, 3834 s
+   PASS  exceptions   3 of 3 items passed, 3834 s
+   PASS  constrained  26 of 26 items passed, 3835 s
+   PASS  sdc          30 of 30 items passed, 3838 s
+
+Its routing, DRC, levels and goals checks were run again on their own, with ``--only routing,drc,levels,goals`` and an output folder of their own; their lines follow when that run ends.
+
+Against the run at ``d234bff`` below: slack passes (63 of 63, was 56), with
+setup, hold and output hold met in every mode and corner; clocks pass (24 of
+24; the north copies' port skew was 142 ps); ``ir`` passes on all three nets
+(VSS was 1.67%); electrical is open only on the two slew misses over region
+R (the 851 ps on ``cmd_addr[3]``, the lane clock gates' outputs and the
+unbuffered ``scan_in[4]`` are gone).
+
+Third routed top
+----------------
+
 The whole sign-off of the top, ``signoff run signoff/equ_top.toml -j 12
 --record``, on the routed top of commit ``d234bff`` (RTL frozen at
 ``d303df8``; the final database without its ECO) with the lane's routed

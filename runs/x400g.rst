@@ -23,10 +23,21 @@ second cycle with their taps 9 cycles later. A replay of the run's trace
 through the reference model (``model/``, built with Verilator) checks every
 summary, model beat, re-seed and tap exactly.
 
-Run
----
+Runs
+----
 
-On the third routed top (``build/top/final/equ_top.v`` of ``d234bff``) with
+``make x400g`` on the fourth routed top (the final netlist of ``a6c4fb6``,
+with the ICGx5 lane clock gates) and the lane's final netlist gave the same
+figures as the first run below, in 1,681 s:
+
+.. code-block:: text
+
+   x400g_check: lane 0: 14 blocks, 3 periods, 3 summaries, 3 models, 3 re-seeds (0 skipped), 3 blends (2 with VDDS off), 896 taps checked (192 blended), 0 bins discarded, 0 taps cut by isolation
+   x400g_check: lane 4: 2 blocks, 0 periods, 0 summaries, 0 models, 0 re-seeds (0 skipped), 0 blends (0 with VDDS off), 125 taps checked (0 blended), 0 bins discarded, 5 taps cut by isolation
+   PASS x400g_check: every tap, summary and model equals the reference model
+   PASS x400g: 400G final netlists, 1940 cycles, 1681 s
+
+The first run was on the third routed top (``build/top/final/equ_top.v`` of ``d234bff``) with
 the lane's final netlist of ``d8d2a5f``, before the clock gates became ICGx5:
 
 .. list-table::

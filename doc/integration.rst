@@ -1,0 +1,235 @@
+Forsterite-EQU integration notes
+================================
+
+Forsterite-EQU is one hard block of 594.702 x 331.020 um in ASAP7, timed at
+1.0 GHz at SS (0.63 V, 100 C) with hold at FF. It holds eight copies of the
+lane partition ``equ_lane`` in a row along its north edge, with lane 0 at the
+west, and the top's own logic in a strip along its south edge. Lanes 4 to 7
+stand in region R on the switched rail VDDS. This note gives what you need
+to place, supply, clock, test and time the block in the chip. The behaviour
+at the ports is specified in the interface specification (Forsterite-EQU
+interface), and the design itself in the plan (Forsterite-EQU plan).
+
+Pins
+----
+
+Every signal pin is on the die edge, on M4 (west edge) or M5 (north and
+south edges). The top routes on M1 to M7, so you may route over the block
+only on M8 and above, where the block's own supply mesh lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Where
+   * - north
+     - ``bin_*`` and ``tap_*`` of lane ``l``, and ``bin_ready[l]``
+     - above lane ``l``, from ``x`` = 15.184 + 74.304 ``l`` to 59.390 + 74.304 ``l`` um
+   * - west
+     - ``ctl_*``, ``pm_iso_req``, ``pm_iso_ack``, ``clk_pm``, ``rst_dsp_n``, ``rst_pm_n``
+     - beside the strip, ``y`` = 0.54 to 43.74 um
+   * - south
+     - ``clk_dsp``
+     - ``x`` = 297.372 um, the middle of the edge
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``x`` = 178.4 to 267.6 um
+
+The equalizer is expected to abut the north edge, so its bin and tap wires
+stay within a lane's width. Every input that switches has a buffer of its
+own next to its pin, and every output comes from a buffer or a register.
+
+Supplies and bumps
+------------------
+
+VDD feeds the top and lanes 0 to 3, VDDS feeds lanes 4 to 7, and VSS is
+common. The block's mesh ends on M9 in straps 1.8 um wide every 3 um,
+taking turns between a supply and VSS. VDDS straps exist only over R, which
+runs from ``x`` = 297.324 um to the east edge and from ``y`` = 38.07 um to
+320.76 um. The block was analysed with a bump on a 50 um grid of 12 columns
+by 7 rows, from (22.35, 25.89) um, each on a 25 um pad over the M9 straps of
+its net, VSS taking turns with the supply and VDDS only over R. The list of
+those feed points is in ``signoff/equ_top_power.toml`` (``make bumps``). If
+your bumps lie elsewhere, the block's IR figures do not hold.
+
+Keep-out K
+----------
+
+K is a 30 x 30 um area for the voltage monitor that senses both rails, from
+(356.616, 11.880) to (386.640, 42.120) um, under the channel between lanes 4
+and 5. R's south edge crosses it 4 um below its top, so the monitor can reach
+VDDS from R's grid and VDD and VSS from the always-on grid. The block places
+no cell in K and draws no wire on M1 to M7 there. Its M8 and M9 supply straps
+pass over K. The monitor's own cells and its wiring on M1 to M7 may go in K.
+
+Clocks
+------
+
+``clk_dsp`` enters at the south edge and drives the top's registers and,
+through one clock gate each (an ICGx5 right under the lane's clock pin), the
+eight lanes. ``clk_pm`` enters at the west edge and clocks the power
+handshake's registers only. It is asynchronous to ``clk_dsp``.
+
+Port budgets count from the mean clock arrival at the block's port
+registers, the ports' reference. Treat that arrival as the block's clock
+insertion delay when you balance the chip's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_dsp``, ports' reference
+     - 542.7 ps
+     - 411.2 ps
+     - 337.0 ps
+   * - ``clk_pm``, ports' reference
+     - 54.4 ps
+     - 40.9 ps
+     - 33.2 ps
+
+These are the mean arrivals of the fourth routed top (commit ``a6c4fb6``) in
+the flow's extraction, with the lanes' timing views. At the tree stage the
+lanes' registers lay within 12 ps of the ``clk_dsp`` reference at SS and FF.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``bin_*`` inputs
+     - ``clk_dsp``
+     - 350 ps input delay
+   * - ``bin_ready``, ``tap_*`` outputs
+     - ``clk_dsp``
+     - 400 ps output delay
+   * - ``ctl_*`` inputs
+     - ``clk_dsp``
+     - 550 ps input delay
+   * - ``pm_iso_req``, ``pm_iso_ack``
+     - ``clk_pm``
+     - 5 ns input and output delay
+   * - ``scan_*``, ``test_mode``
+     - ``clk_dsp`` in shift (100 MHz)
+     - 2 ns input and output delay
+
+Inputs are timed with a BUFx4 driver and outputs with a 4 fF load.
+``scan_en`` and ``test_mode`` are held by case analysis in the functional
+modes.
+
+Resets
+------
+
+Both resets are active low. ``rst_dsp_n`` must stay low for at least 16
+``clk_dsp`` cycles and 4 ``clk_pm`` cycles while both clocks run, and
+``rst_pm_n`` for at least 16 ``clk_pm`` cycles. Each is released through a
+reset synchronizer of its own and resets only its own domain. No port accepts
+a transfer while the logic behind it is in reset.
+
+Power down and power up
+-----------------------
+
+The power controller asks for 400G mode by raising ``pm_iso_req``. The block
+takes lanes 4 to 7 out of the loop, closes their clamps, stops their clocks
+and holds them in reset, and then raises ``pm_iso_ack``. You may switch VDDS
+off only while ``pm_iso_ack`` is 1. To return to 800G, switch VDDS on first
+and then lower ``pm_iso_req``. ``pm_iso_ack`` falls as the bring-up starts,
+and lanes 4 to 7 stream again once they have been reset, have swept their
+taps and have received their configuration again (about 400 ``clk_dsp``
+cycles and 8 ``clk_pm`` cycles). A request raised during the bring-up returns
+the lanes to isolation.
+
+While lanes 4 to 7 are clamped, the chip sees ``bin_ready[7:4]``,
+``tap_valid[7:4]``, ``tap_first[7:4]`` and ``tap_data[1023:512]`` at 0, and
+the block ignores ``bin_valid[7:4]``. Lanes 0 to 3 keep their full rate of
+one block per 128 cycles, and the pool models the channel from them alone.
+The clamps are closed from power-on and through every reset of ``clk_dsp``.
+
+Scan test
+---------
+
+The block has 37 chains. Chains 0 to 3 hold the top's ``clk_dsp`` registers
+(1,506 flops each), chain 4 its six ``clk_pm`` registers, and chains
+``5 + 4l`` to ``8 + 4l`` the 5,423 flops of lane ``l``. Shift runs at 100 MHz
+with ``scan_en`` at 1. Hold ``test_mode`` at 1 through scan test, with VDDS
+on and lanes 4 to 7 brought up before it rises: the clamp enables are not
+scan flops and keep their value while ``test_mode`` is 1. The chains begin and
+end on scan flops, never on a synchronizer's first stage. SDFHx1 has only a
+QN output, so each chain inverts the data at every flop.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final databases into
+``build/handoff/``, and ``build/handoff/MANIFEST.txt`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``gds/equ_top.gds`` (the lanes' own layout merged in; the SRAMs
+       ``fakeregfile_64x64`` stay abstract, as empty cells), ``gds/equ_lane.gds``
+   * - Abstracts
+     - ``lef/equ_top.lef``, ``lef/equ_lane.lef``
+   * - Timing
+     - ``lib/equ_top_func800_{SS,TT,FF}.lib``, ``lib/equ_top_func400_{SS,TT,FF}.lib``
+       (VDDS off, lanes 4 to 7 clamped), ``lib/equ_lane_func_{SS,TT,FF}.lib``
+   * - Netlists and parasitics
+     - ``netlist/``, ``spef/`` (each level at SS, TT and FF)
+   * - Constraints and power intent
+     - ``sdc/`` (every mode of both levels), ``upf/equ_top.upf`` and ``upf/equ_lane.upf``
+
+Each view is read back by the tool that will use it. The two LEF abstracts
+are read into OpenROAD over the ASAP7 technology LEF, and each must be a block
+of its final DEF's size with a shape on every pin. All nine Liberty views
+must read without messages, list exactly the pins of their LEF, have setup,
+hold and clock-to-output arcs, and have the same arcs at SS, TT and FF. The
+top's views are timed in a wrapper netlist with the top's drivers, loads,
+derates and budgets, and every ``bin_*``, ``ctl_*``, ``bin_ready`` and ``tap_*``
+port must be timed and agree with flat timing of the top's netlist and
+parasitics: input setup and hold within 5 ps plus a tenth of the reference
+arrival (the views carry no OCV derate), output setup within 15 ps. The
+merged GDS is streamed into KLayout, which must find one top cell, 8 lanes, 56
+SRAM references (7 a lane), a lane cell equal to the lane's own GDS and
+outlines equal to the LEF. ``make handoff-cases`` shows each of these checks
+fail on a bad input.
+
+Note that the Liberty views keep only the slowest clock-to-output path of
+each output, so they are optimistic for output hold (by up to 235 ps in
+func800 at SS, where the clamp enable's path is the earliest). Take output
+hold from the flat figures in ``MANIFEST.txt``. The supply pins appear in the
+views as plain pins, without ``pg_pin`` groups.
+
+Known limitations and open items
+--------------------------------
+
+The block is not signed off. Its state, with the run of each figure, is in
+the README. The open items that matter to you:
+
+- Two nets from the strip to lane 6's north clamp-enable copy cross region R
+  without a repeater and see 475 ps and 447 ps of slew at SS, over the
+  kit's 320 ps.
+- Flat timing of the whole hierarchy misses hold at FF by 1.7 ps on one path
+  from lane 2 to its link, because the lane's fast view is written for a
+  slower clock edge than its gate gives.
+- The top's clock tree has leaf buffer and gate inputs over the project's
+  own clock slew limits (up to 116 ps at SS against 86.6 ps); every lane
+  clock pin and every register clock pin is within its limit.
+- Static IR at 1.25 times peak is within 3% per rail when the re-seed's
+  power is spread over its computation and blend; a power run over one
+  re-seed window is still needed to confirm it.
+- The lane's final netlist still holds the RVT and SLVT filler cells as
+  instances without logic; OpenSTA reads them as black boxes.
+- The UPF gives both domains, their supply states and the clamps as existing
+  isolation cells, but OpenROAD's ``read_upf`` accepts only its domain and
+  isolation commands, and no tool of this flow checks it against the layout.
+- The Liberty views are optimistic for output hold, as said above.
