@@ -61,7 +61,7 @@ power and IR figures.
 | Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (75/55/45 ps), other pins 60 ps at TT scaled | lane pins pass (worst 67.7 ps at SS); 36, 87 and 148 other pins over at SS, TT and FF (open) | `runs/clock_slew.rst`, `a6c4fb6` |
 | SLVT share, top routed | at most 35% | 15.4% of cells | `make vt-util`, `a6c4fb6` |
 | Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `scripts/reset_x_sim.sh`, `a6c4fb6` |
-| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, running at the time of this commit | `scripts/scan_shift_sim.sh`, `a6c4fb6` |
+| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `scripts/scan_shift_sim.sh`, `a6c4fb6` |
 | 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `runs/x400g.rst`, `a6c4fb6` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
 | Top outline | 196,859 um2 (locked) | 196,858 um2 | top sign-off |
