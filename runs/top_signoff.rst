@@ -54,7 +54,18 @@ shortened to ``[open]``):
    PASS  constrained  26 of 26 items passed, 3835 s
    PASS  sdc          30 of 30 items passed, 3838 s
 
-Its routing, DRC, levels and goals checks were run again on their own, with ``--only routing,drc,levels,goals`` and an output folder of their own; their lines follow when that run ends.
+Its routing, DRC, levels and goals checks were then run on their own,
+``signoff run signoff/equ_top.toml -j 6 --only routing,drc,levels,goals
+--out build/signoff/top_rest``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1015 s
+
+Its DRC had checked 72 of its 408 windows after 38 minutes at six jobs, and
+was stopped, with levels and goals, so that this pass could land. DRC,
+levels and goals of the fourth routed top were therefore not judged. (The
+third routed top passed DRC, 3 of 3 items, in its whole run.)
 
 Against the run at ``d234bff`` below: slack passes (63 of 63, was 56), with
 setup, hold and output hold met in every mode and corner; clocks pass (24 of

@@ -50,7 +50,7 @@ power and IR figures.
 | Top at global route, repaired, setup / hold | 0 ps | -15.6 ps / -6.3 ps | `runs/runs.rst`, `751bf41` |
 | Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +2.6 ps / +6.3 ps | `runs/top_backend.rst`, `a6c4fb6` |
 | Top detailed route | 0 markers | 1 after the route, 0 after the ECO | `runs/top_backend.rst` |
-| Top sign-off | SIGNOFF PASS | no verdict: the whole run at `a6c4fb6` was killed for memory after 65 minutes, with 24 checks passed and `electrical` open on its pending row; routing, DRC, levels and goals were run again on their own (`--only`, see the record) | `runs/top_signoff.rst` |
+| Top sign-off | SIGNOFF PASS | no verdict: the whole run at `a6c4fb6` was killed for memory after 65 minutes, with 24 checks passed and `electrical` open on its pending row; routing passed on its own run (`--only`), whose DRC was stopped after 72 of 408 windows, so DRC, levels and goals were not judged | `runs/top_signoff.rst` |
 | Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` passes, 63 of 63 items | `runs/top_signoff.rst`, `a6c4fb6` |
 | Top port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` passes, 24 of 24 items (north copies 543.8 ps against the registers' mean of 543.1 ps at SS) | `runs/top_signoff.rst`, `runs/top_backend.rst` |
 | Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 5.41 / 3.03 / 8.39 mV, 0.77% / 0.43% / 1.20% of 0.7 V (estimate) | the sign-off's IR logs, `a6c4fb6` |
@@ -64,7 +64,7 @@ power and IR figures.
 | Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `scripts/scan_shift_sim.sh`, `a6c4fb6` |
 | 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `runs/x400g.rst`, `a6c4fb6` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
-| Top outline | 196,859 um2 (locked) | 196,858 um2 | top sign-off |
+| Top outline | 196,859 um2 (locked) | 594.702 x 331.020 um, 196,858 um2 | the frozen outline (`make check-floorplan`) |
 | Top cells of its own | 34,000 planned (locked) | 33,993 after synthesis, 37,530 placed, 42,759 routed | `runs/runs.rst` |
 | Block rate, 800G / 400G | at most 128 cycles a block | 128 / 128 | bench, `FIGURE block_cycles` |
 | Loop latency, 800G / 400G | at most 256 cycles | 194 / 178 | bench, `FIGURE loop_cycles` |
@@ -90,8 +90,10 @@ kernel's out-of-memory killer after 65 minutes, while the project's own flat
 timing and clock slew checks ran beside it, and printed no verdict. Up to
 then 24 checks had passed (among them slack, clocks, ir, lvs, power, grid,
 crossings, rtl and the bench with its coverage and mutants) and `electrical`
-was open on its pending row. Its routing, DRC, levels and goals checks were
-run again on their own.
+was open on its pending row. A run of routing, DRC, levels and goals on
+their own passed routing, but its DRC (72 of 408 windows in 38 minutes at six
+jobs) was stopped so that this pass could land: DRC, levels and goals of this
+top were not judged.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
