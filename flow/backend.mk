@@ -60,13 +60,14 @@ LANE_ROUTED_LIBS := $(addprefix $(LANE_ROUTED_VIEWS)/equ_lane_,slow.lib fast.lib
 top-cts: top-place lane-views
 	$(STAGE) top-cts $(TOP_BUILD)/cts/stamp \
 	  $(TOP_GPL_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(KIT_BUILD)/fakeregfile_64x64.lib $(REPO_ROOT)/flow/top/cts.tcl \
-	  $(REPO_ROOT)/flow/top/lane_balance.tcl -- \
+	  $(REPO_ROOT)/flow/top/lane_balance.tcl $(REPO_ROOT)/flow/top/north_nets.tcl $(REPO_ROOT)/flow/top/clock_slew_repair.tcl \
+	  $(REPO_ROOT)/flow/top/lane_derate.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/cts && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/cts/cts.log $(REPO_ROOT)/flow/top/cts.tcl"
 
 top-route: top-cts
 	$(STAGE) top-route $(TOP_BUILD)/route/stamp \
-	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl -- \
+	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/route && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/route.log $(REPO_ROOT)/flow/top/route.tcl"
 
@@ -82,7 +83,7 @@ ECO_EDITS ?=
 top-eco: top-detail
 	$(STAGE) top-eco $(TOP_BUILD)/route/eco_stamp \
 	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl \
-	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(ECO_EDITS) -- \
+	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl $(ECO_EDITS) -- \
 	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
 	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl"
 

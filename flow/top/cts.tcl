@@ -43,6 +43,10 @@ foreach inst $north_flops {
   $clock_pin connect $north_net
 }
 
+# Repeater chains for the nets that cross R (flow/top/north_nets.tcl)
+source $::env(REPO_ROOT)/flow/top/north_nets.tcl
+detailed_placement
+
 # Build the trees
 #
 # clk_dsp reaches the top's registers and, through the eight lane clock
@@ -117,8 +121,14 @@ puts "cts: north branch of [llength $chain_points] buffers from $chain_x um to t
 set ::clock_tree_built 1
 read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
 finish_checks cts
+source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Bring every buffer and gate input of the trees under the clock slew
+# target (flow/top/clock_slew_repair.tcl), before the balancing below
+source $::env(REPO_ROOT)/flow/top/clock_slew_repair.tcl
 estimate_parasitics -placement
 
 proc north_arrival {corner} {

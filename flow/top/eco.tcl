@@ -9,6 +9,7 @@ read_corners {slow fast} [list $lane_views/equ_lane_CORNER.lib]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
+source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
 finish_checks eco
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # Read the 800G constraints
 set ::clock_tree_built 1
 read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
+source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
 finish_checks route
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

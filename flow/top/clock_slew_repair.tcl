@@ -1,0 +1,221 @@
+# Clock slew repair of the top's trees
+#
+# In the fourth routed top 36 pins of clk_dsp's tree were over the project's
+# clock slew limit at SS (86.6 ps, up to 116 ps on the sign-off's
+# parasitics): leaf buffer inputs on the level above the leaves, whose
+# buffers drove 13 to 24 leaf buffers (up to 54 fF), and the clock inputs of
+# the outer lanes' gates at the ends of long wires. The tree builder sizes
+# its nets for the kit's 320 ps limit, not for the project's.
+#
+# Every buffer or gate clock input of the trees whose slew at SS, on
+# placement estimates, is over the target is repaired here, before the
+# lanes and the registers are balanced:
+# - a net whose loads over 40 um from its driver are three or fewer (a long
+#   wire to the outer gates) gets a buffer halfway to them, which drives
+#   them;
+# - any other net gets a BUFx24 as its driver, whose output resistance is
+#   half a BUFx12's (the wire's share of these nets' slew is small);
+# - a net whose driver is a BUFx24 already, with only buffer and gate
+#   loads, gets a clone of its driver, which takes the half of the loads on
+#   the far side of the median along the net's longer axis, and stands
+#   halfway from the driver to their centroid (at the centroid, its own
+#   input wire became the next net over the target).
+# The placement estimates read about 30% under the extracted slews of the
+# fourth top on these pins (80 ps against 116 ps at the worst), so the target
+# is 60 ps, 70% of the limit. Registers' clock pins are not touched: none
+# was over.
+#
+# Needs block and the slow corner loaded, with the tree's wire RC set.
+
+set clock_slew_target 60.0
+set clock_slew_rounds 6
+
+# Buffer and gate clock inputs on the trees, as odb pins
+proc tree_buffer_loads {} {
+  global block
+  set loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set name [[$pin getMTerm] getName]
+      if {([string match BUF* $master] && $name eq "A") || ([string match ICG* $master] && $name eq "CLK")} {
+        lappend loads $pin
+      }
+    }
+  }
+  return $loads
+}
+
+proc pin_name {pin} {
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+proc pin_slew_slow {pin} {
+  return [get_property [get_pins [pin_name $pin]] slew_max]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clone the driver of net for the far half of its buffer and gate loads
+proc clone_driver {net loads index} {
+  global block
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "clock_slew_repair: [$net getName] has no driver"
+  }
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    lassign [inst_centre [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap pin $loads {list $pin [lindex [inst_centre [$pin getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set driver_at [lindex [inst_centre $driver] $axis]
+  set median [lindex $sorted $half 1]
+  set far [expr {$driver_at < $median ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    lassign [inst_centre [[lindex $entry 0] getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$driver getMaster]
+  set clone [odb::dbInst_create $block $master [$driver getName]_slew$index]
+  set clone_net [odb::dbNet_create $block [$net getName]_slew$index]
+  $clone_net setSigType CLOCK
+  lassign [inst_centre $driver] driver_x driver_y
+  $clone setLocation [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach entry $far {
+    set pin [lindex $entry 0]
+    $pin disconnect
+    $pin connect $clone_net
+  }
+  return [llength $far]
+}
+
+set clock_slew_clones 0
+set clock_slew_swaps 0
+set clock_slew_strong BUFx24_ASAP7_75t_L
+set clock_slew_buffers 0
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+  estimate_parasitics -placement
+  # bring the slews up to date
+  sta::worst_slack_cmd max
+  set over {}
+  set worst 0.0
+  foreach pin [tree_buffer_loads] {
+    set slew [pin_slew_slow $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_target} {
+      dict lappend over [[$pin getNet] getName] $pin
+    }
+  }
+  puts [format "clock_slew_repair: round %d, %d nets with buffer or gate inputs over %.0f ps at SS, worst %.1f ps" \
+    $round [dict size $over] $clock_slew_target $worst]
+  if {[dict size $over] == 0} {
+    break
+  }
+  if {$round == $clock_slew_rounds} {
+    puts "clock_slew_repair: [dict size $over] nets still over the target after $clock_slew_rounds rounds"
+    break
+  }
+  # Buffers first, by the resizer, then swaps and clones, in odb: the
+  # resizer's parasitics go stale after an odb edit until the next estimate
+  set odb_edits {}
+  dict for {net_name pins} $over {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        lappend loads $pin
+      }
+    }
+    if {$driver eq ""} {
+      error "clock_slew_repair: $net_name has no driver"
+    }
+    lassign [inst_centre $driver] driver_x driver_y
+    # loads more than 40 um from the driver, and their centroid
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+      lassign [inst_centre [$pin getInst]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 40.0]} {
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] > 0 && [llength $far] <= 3} {
+      # a long wire to a few loads: a buffer halfway to them drives them
+      incr clock_slew_buffers
+      set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [lmap pin $far {pin_name $pin}]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkslew_$clock_slew_buffers -net_name clkslew_${clock_slew_buffers}_out
+      foreach new_net [$block getNets] {
+        if {[string match clkslew_${clock_slew_buffers}_out* [$new_net getName]]} {
+          $new_net setSigType CLOCK
+        }
+      }
+    } elseif {[[$driver getMaster] getName] ne $clock_slew_strong} {
+      # many loads near the driver: a stronger driver
+      lappend odb_edits [list swap $driver]
+    } else {
+      set buffer_loads {}
+      foreach pin $loads {
+        set master [[[$pin getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          lappend buffer_loads $pin
+        }
+      }
+      if {[llength $buffer_loads] > 3 && [llength $buffer_loads] == [llength $loads]} {
+        lappend odb_edits [list clone $net $buffer_loads]
+      } else {
+        puts "clock_slew_repair: $net_name left as it is ([llength $loads] loads, driver [[$driver getMaster] getName])"
+      }
+    }
+  }
+  foreach edit $odb_edits {
+    switch [lindex $edit 0] {
+      swap {
+        incr clock_slew_swaps
+        [lindex $edit 1] swapMaster [[ord::get_db] findMaster $clock_slew_strong]
+      }
+      clone {
+        incr clock_slew_clones
+        clone_driver [lindex $edit 1] [lindex $edit 2] $clock_slew_clones
+      }
+    }
+  }
+  detailed_placement
+}
+puts "clock_slew_repair: $clock_slew_buffers buffers added on long wires, $clock_slew_swaps drivers made $clock_slew_strong, $clock_slew_clones cloned"
