@@ -92,9 +92,9 @@ TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
 # lane n's chains are top chains 5 + 4 n to 8 + 4 n
 LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shell echo $$((5 + 4 * $(n)))))
 
-.PHONY: post scan-chains scan-sim reset-x x400g x400g-case flat-timing vt-util ir-total ir-total-cases ir-maps clock-slew
+.PHONY: post scan-chains scan-sim reset-x x400g x400g-case flat-timing vt-util ir-total ir-total-reseed ir-total-cases ir-maps clock-slew
 
-post: scan-sim reset-x x400g flat-timing vt-util ir-total ir-maps clock-slew
+post: scan-sim reset-x x400g flat-timing vt-util ir-total ir-total-reseed ir-maps clock-slew
 
 scan-chains: lane-place
 	mkdir -p $(POST)
@@ -163,11 +163,27 @@ ir-total:
 	mkdir -p $(IR_MAPS)
 	$(call timed,ir-total,$(IR_PYTHON) scripts/ir_total.py $(IR_INPUTS) --json $(IR_TOTAL))
 
+# The total with the lane's own power and IR run over its first re-seed,
+# the peak window (signoff/equ_lane_reseed.toml, power and ir only)
+LANE_RESEED := $(BUILD)/signoff/equ_lane_reseed
+LANE_RESEED_CHECKS := power,ir
+ir-total-reseed:
+	mkdir -p $(IR_MAPS)
+	$(call timed,signoff-lane-reseed,signoff run signoff/equ_lane_reseed.toml --only $(LANE_RESEED_CHECKS) -j $(JOBS) --out $(LANE_RESEED))
+	$(call timed,ir-total-reseed,$(IR_PYTHON) scripts/ir_total.py $(IR_INPUTS) --lane-peak $(LANE_RESEED) \
+	  --json $(IR_MAPS)/ir_total_reseed.json && \
+	for net in VDD VSS; do \
+	  $(IR_PYTHON) scripts/ir_map.py $(LANE_RESEED)/ir/$$net.voltage.csv $(IR_MAPS)/equ_lane_reseed_$$net.png \
+	    --odb $(LANE_FINAL)/equ_lane.odb --scale 1.25 --full-scale 1.0 --title "equ_lane in a re-seed" \
+	    --source "the lane's power and IR run over its first re-seed" || exit 1; done)
+
 # the total on bad inputs, each of which must fail
 ir-total-cases:
 	for case in top/VDDS=ir_drops_tripled top/VSS=ir_lane_row_missing lane/VDD=ir_line_cut; do \
 	  if $(IR_PYTHON) scripts/ir_total.py $(IR_INPUTS) --case $${case%=*}=tests/cases/$${case#*=}.awk; then \
 	    echo "ir_total passed the bad case $$case"; exit 1; fi; done
+	if $(IR_PYTHON) scripts/ir_total.py $(IR_INPUTS) --lane-peak $(LANE_RESEED) --case lane/VDD=tests/cases/ir_line_cut.awk; then \
+	  echo "ir_total passed the bad case lane/VDD=ir_line_cut in the peak window"; exit 1; fi
 
 ir-maps: ir-total
 	$(call timed,ir-maps,$(IR_PYTHON) scripts/ir_map.py $(IR_MAPS)/VDDS.grid.csv $(IR_MAPS)/equ_top_VDDS.png --net VDDS --solve \

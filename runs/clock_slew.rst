@@ -16,7 +16,11 @@ Every lane clock pin (``u_lane*/clk_dsp``) is held to the slew at which the
 lane's timing view of that corner was written, because the view's clock
 tree arcs and register checks hold for that edge only. The values are set
 once in ``flow/common/clock_slew.tcl``, which the lane's view stage and the
-check both read: 75 ps at SS, 55 ps at TT and 45 ps at FF. Every other pin is
+check both read: 70 ps at SS, 47 ps at TT and 35 ps at FF since ``6817063``
+(the slowest rising edges that the ICGx5 gates gave at the eight lane pins
+of the fourth routed top, 67.7, 45.1 and 33.5 ps, rounded up; the views were
+written for 75, 55 and 45 ps before, and the fast view's slow edge cost the
+flat hold miss of ``flat_timing.rst``). Every other pin is
 held to the sign-off's clock-pin limit of 60 ps at TT, scaled to SS and FF by
 the output transition of the tree buffer (BUFx12_ASAP7_75t_L, 20 ps in, 20 fF
 out, the worse of rise and fall) that the script reads from the kit's Liberty

@@ -1,6 +1,77 @@
 Top sign-off
 ============
 
+Fourth routed top, whole run alone
+----------------------------------
+
+The same whole run, ``signoff run signoff/equ_top.toml -j 8 --out
+build/signoff/top4``, on the same routed top of ``a6c4fb6`` (no layout
+change since), with the next top's tree, global route and detailed route
+stages and a lane power run beside it (no flat timing or clock slew run),
+ended after 1 h 46 min (peak resident memory 16.5 GB). The tool's own lines
+(failing items cut at 200 characters, the pending reason shortened to
+``[open]``):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  structure    6 of 6 items passed, 92 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 317 s
+   PASS  equiv        6 of 6 items passed, 317 s
+   PASS  coverage     3 of 3 items passed, 348 s
+   PASS  crossings    8 of 8 items passed, 391 s
+   PASS  placement    4 of 4 items passed, 768 s
+   PASS  gatesim      24 of 24 items passed, 895 s
+   PASS  grid         9 of 9 items passed, 1014 s
+   PASS  mutants      2 of 2 items passed, 1125 s
+   PASS  macros       7 of 7 items passed, 1127 s
+   PASS  power        4 of 4 items passed, 1138 s
+   PASS  rtl          7 of 7 items passed, 1296 s
+   PASS  lvs          7 of 7 items passed, 1572 s
+   PASS  parasitics   3 of 3 items passed, 2154 s
+   OPEN  electrical   10 of 19 items passed, 2155 s
+           fail slew/func800/SS: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4751 ns (at most 0.32), wire12323/A 0.446 ns (at most 0.32) [open]
+           fail slew/func800/TT: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4453 ns (at most 0.32), wire12323/A 0.4444 ns (at most 0.32) [open]
+           fail slew/func800/FF: 2 pins over; worst wire12323/A 0.4468 ns (at most 0.32), u_clamp_en6_north/place7287/A 0.4304 ns (at most 0.32) [open]
+           fail slew/func400/SS: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4751 ns (at most 0.32), wire12323/A 0.446 ns (at most 0.32) [open]
+           fail slew/func400/TT: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4453 ns (at most 0.32), wire12323/A 0.4444 ns (at most 0.32) [open]
+           fail slew/func400/FF: 2 pins over; worst wire12323/A 0.4468 ns (at most 0.32), u_clamp_en6_north/place7287/A 0.4304 ns (at most 0.32) [open]
+           fail slew/shift/SS: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4751 ns (at most 0.32), wire12323/A 0.446 ns (at most 0.32) [open]
+           fail slew/shift/TT: 2 pins over; worst u_clamp_en6_north/place7287/A 0.4453 ns (at most 0.32), wire12323/A 0.4444 ns (at most 0.32) [open]
+           fail slew/shift/FF: 2 pins over; worst wire12323/A 0.4468 ns (at most 0.32), u_clamp_en6_north/place7287/A 0.4304 ns (at most 0.32) [open]
+   PASS  slack        63 of 63 items passed, 2157 s
+   PASS  corners      14 of 14 items passed, 2157 s
+   PASS  ir           3 of 3 items passed, 3059 s
+   PASS  clocks       24 of 24 items passed, 3339 s
+   PASS  exceptions   3 of 3 items passed, 3339 s
+   PASS  constrained  26 of 26 items passed, 3339 s
+   PASS  sdc          30 of 30 items passed, 3342 s
+   PASS  routing      6 of 6 items passed, 3981 s
+   PASS  drc          3 of 3 items passed, 6316 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       17 of 19 items passed, 0 s
+           fail cell_area_um2: 5889.3, recorded as 6027.7 (within 121)
+           fail power_mw: 355.56, recorded as 665.14 (within 13.3)
+   figures: bench_block_cycles=128 bench_loop_cycles=194 bench_block_cycles_400g=128 bench_loop_cycles_400g=178 synth_cells=33993 die_area_um2=1.9686e+05 core_area_um2=1.9654e+05 cell_area_um2=5889.3 wire_length_um=3.4857e+05 power_mw=355.56 period_ns=1 setup_slack_ns=0.002579 hold_slack_ns=0.002901 timed_endpoints=41789 exceptions=18 excepted_endpoints=176 max_delays_ns=1
+   SIGNOFF FAIL equ_top (not signed off): 28 passed; failed: record; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+DRC passes on this top (3 of 3 items, 408 windows), as do levels and goals.
+``electrical`` is open on its pending row (the two nets over R to lane 6's
+north copy). ``record`` fails because this run was made without
+``--record``: its cell area (5,889.3 um2) and power (355.6 mW, with each lane
+at its own run's 42.5 mW) differ from the figures that ``runs/signoff.csv``
+holds from the third top (6,027.7 um2, 665.1 mW with the lanes at their
+earlier 81.2 mW). A run with ``--record`` writes the new figures and passes
+that check. The verdict is SIGNOFF FAIL, on ``record`` alone, with
+``electrical`` open.
+
 Fourth routed top
 -----------------
 

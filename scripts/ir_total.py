@@ -22,6 +22,8 @@ parser.add_argument("--package", default=os.path.join(REPO, "rtl", "equ_pkg.sv")
 parser.add_argument("--sram-cell", default="fakeregfile_64x64")
 parser.add_argument("--sram-mw", type=float, default=3.0, help="power of each SRAM at peak, mW")
 parser.add_argument("--margin", type=float, default=1.25, help="factor over the peak draw")
+parser.add_argument("--lane-peak", help="the lane's sign-off folder of a power and IR run over its peak window "
+                    "(power.from_ns and to_ns over a re-seed): the lane's drop and peak draw are then read from it")
 parser.add_argument("--base", type=float, default=0.63, help="supply that the percentages refer to, V")
 parser.add_argument("--limit", type=float, default=3.0, help="limit per rail, percent of --base")
 parser.add_argument("--case", action="append", default=[], metavar="LEVEL/NET=AWK",
@@ -208,6 +210,28 @@ print(f"ir_total: lane at peak {peak_sram_mw:.1f} (SRAMs) + {reseed_mw:.2f} / {r
       f"+ {other_mw:.2f} / {stream_share:.4f} (rest) + {leakage_mw:.2f} (leakage) = {lane_peak_mw:.2f} mW, "
       f"{load:.3f} times its workload draw", flush=True)
 print(f"ir_total: every current, the top's own cells included, scales by {args.margin} x {load:.3f} = {scale:.3f}", flush=True)
+lane_scale = scale
+lane_folder = args.lane
+if args.lane_peak:
+    # The lane's own run over its peak window gives its peak draw and its own
+    # drop at that draw, with the currents where the window's logic draws
+    # them. The top's drops, at the workload's draw, scale by the ratio of
+    # the window's draw to the workload's; the lane's own by the margin only.
+    peak_json = os.path.join(args.lane_peak, "report.json")
+    peak_report = report(args.lane_peak)
+    peak_mw = figure(peak_report, "power_mw", peak_json)
+    peak_macro_mw = figure(peak_report, "macro_power_mw", peak_json)
+    if abs(peak_macro_mw - lane_macro_mw) > 0.01 * lane_macro_mw:
+        fail(f"{peak_json} counts {peak_macro_mw:.2f} mW in the SRAMs, the lane's run {lane_macro_mw:.2f} mW")
+    print(f"ir_total: the lane's peak window draws {peak_mw:.2f} mW ({args.lane_peak}), against the estimate "
+          f"{lane_peak_mw:.2f} mW above", flush=True)
+    lane_peak_mw = peak_mw
+    load = peak_mw / lane_mw
+    scale = args.margin * load
+    lane_scale = args.margin
+    lane_folder = args.lane_peak
+    print(f"ir_total: the top's currents scale by {args.margin} x {load:.3f} = {scale:.3f}, "
+          f"the lane's own drop in that window by {args.margin}", flush=True)
 if abs(top_macro_mw - 8 * lane_mw) > 0.01 * top_macro_mw:
     fail(f"the top counts {top_macro_mw:.2f} mW in its lanes, not 8 x {lane_mw:.3f} mW")
 
@@ -287,8 +311,8 @@ for net in ("VDD", "VDDS", "VSS"):
 # Read the lane's own worst drop
 lane_nets = {}
 for net in ("VDD", "VSS"):
-    path, rows = voltage_rows("lane", args.lane, net)
-    supply, logged = ir_log(args.lane, net)
+    path, rows = voltage_rows("lane", lane_folder, net)
+    supply, logged = ir_log(lane_folder, net)
     worst = max(((drop_of(volts, supply, net == "VSS"), f"{instance} ({x:.2f}, {y:.2f})")
                  for instance, terminal, x, y, volts in rows), key=lambda item: item[0])
     if abs(worst[0] - logged) > max(0.006 * logged, 5e-6):
@@ -309,18 +333,19 @@ for rail, lane_net in (("VDD", "VDD"), ("VDDS", "VDD"), ("VSS", "VSS")):
     lane_mv = 1000 * lane_nets[lane_net][0]
     own_mv = 1000 * top_nets[rail]["own"][0]
     workload_mv = max(top_mv + lane_mv, own_mv)
-    if top_mv + lane_mv >= own_mv:
+    scaled_mv = max(scale * top_mv + lane_scale * lane_mv, scale * own_mv)
+    if scale * top_mv + lane_scale * lane_mv >= scale * own_mv:
         where = f"{lane_name} and {lane_nets[lane_net][1]}"
     else:
         where = f"{top_nets[rail]['own'][1]} (top only)"
-    scaled_mv = scale * workload_mv
     percent = 100 * scaled_mv / (1000 * args.base)
     rails.append({"rail": rail, "lane": lane_name, "top_at_pins_mv": top_mv, "lane_mv": lane_mv,
                   "top_cells_mv": own_mv, "workload_mv": workload_mv, "scaled_mv": scaled_mv,
                   "scaled_pct": percent, "worst_at": where, "pass": percent <= args.limit})
 
 # Report
-print(f"ir_total: drops in mV at the sign-off's workload, then x{scale:.3f} (1.25 times peak); percent of {args.base} V")
+print(f"ir_total: drops in mV at the sign-off's workload (the lane's in its peak window with --lane-peak), "
+      f"then the top's x{scale:.3f} and the lane's x{lane_scale:.3f} ({args.margin} times peak); percent of {args.base} V")
 print(f"{'rail':6} {'worst lane':10} {'top at pins':>11} {'lane':>7} {'sum':>7} {'top cells':>9} "
       f"{'scaled':>8} {'percent':>8} {'limit':>6}")
 for item in rails:
@@ -336,7 +361,7 @@ for item in rails:
         problems.append(f"{item['rail']} over the limit")
 if args.json:
     with open(args.json, "w") as handle:
-        json.dump({"scale": scale, "load": load, "lane_peak_mw": lane_peak_mw, "lane_workload_mw": lane_mw,
+        json.dump({"scale": scale, "lane_scale": lane_scale, "lane_peak_run": args.lane_peak, "load": load, "lane_peak_mw": lane_peak_mw, "lane_workload_mw": lane_mw,
                    "reseed_share": reseed_share, "stream_share": stream_share, "base_v": args.base,
                    "limit_pct": args.limit, "rails": rails,
                    "lane_pins_mv": {net: {name: 1000 * drop for name, drop in value["at_pins"].items()}

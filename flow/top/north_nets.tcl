@@ -13,8 +13,9 @@
 # channel, up the channel, and east along the north channel, as the clock
 # branch to the copies runs. Every load in the north channel hangs on the
 # last buffer west of it; the loads in the strip stay on the driver. The
-# chain's buffers and nets are set dont_touch, so that no later repair
-# rebuffers them on the straight path.
+# chain's nets are set dont_touch, so that no later repair rebuffers them on
+# the straight path. Its buffers are not (global_connect skips a dont_touch
+# instance, which left their supply pins open), so repair may resize them.
 #
 # Needs the floorplan sizes (flow/common/floorplan.tcl) and block.
 
@@ -147,7 +148,6 @@ proc north_nets_chain {index net driver north} {
   }
   foreach entry $buffers {
     lassign $entry buffer output_net
-    $buffer setDoNotTouch 1
     $output_net setDoNotTouch 1
   }
   puts [format "north_nets: %s from %s at %.1f %.1f, %d buffers, %d loads in the north channel up to x = %.1f" \
