@@ -83,17 +83,18 @@ insertion delay when you balance the chip's tree:
      - TT
      - FF
    * - ``clk_dsp``, ports' reference
-     - 542.7 ps
-     - 411.2 ps
-     - 337.0 ps
+     - 576.1 ps
+     - 438.9 ps
+     - 361.0 ps
    * - ``clk_pm``, ports' reference
-     - 54.4 ps
-     - 40.9 ps
-     - 33.2 ps
+     - 54.7 ps
+     - 41.0 ps
+     - 33.4 ps
 
-These are the mean arrivals of the fourth routed top (commit ``a6c4fb6``) in
-the flow's extraction, with the lanes' timing views. At the tree stage the
-lanes' registers lay within 12 ps of the ``clk_dsp`` reference at SS and FF.
+These are the mean arrivals of the fifth routed top (layout of commit
+``0f6def7``) in the flow's extraction, with the lanes' timing views
+(``scripts/port_reference.tcl``). At the tree stage the lanes' registers lay
+within 12 ps of the ``clk_dsp`` reference at SS.
 
 Ports and budgets
 -----------------

@@ -49,6 +49,47 @@ on every run:
 A ``set_max_transition`` on a clock in a mode's SDC would lower the limit at
 every pin of that clock's tree. The SDCs set none.
 
+Fifth routed top
+----------------
+
+``make clock-slew SLEW_FROM=flow`` on the flow's extraction of the fifth
+routed top (layout of ``0f6def7``), whose tree stage repaired the slew of
+every buffer and gate input to 60 ps at SS on placement estimates
+(``flow/top/clock_slew_repair.tcl``). The same check on the sign-off's
+parasitics was still running when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pins (func800)
+     - Over (fourth top)
+     - Worst pin
+   * - SS
+     - 7,106
+     - 8 (36)
+     - ``clkbuf_3_4_1_clk_dsp_regs_slew4/A`` 116.3 ps (at most 86.6)
+   * - TT
+     - 7,106
+     - 26 (87)
+     - ``clkbuf_3_4_1_clk_dsp_regs_slew4/A`` 113.5 ps (at most 60.0)
+   * - FF
+     - 7,106
+     - 71 (148)
+     - ``clkbuf_3_4_1_clk_dsp_regs_slew4/A`` 114.6 ps (at most 46.6)
+
+Every lane clock pin passes (67.2, 44.6 and 33.0 ps against 70, 47 and 35)
+and so does every gate pin; the gates of lanes 0 and 7 (112.5 ps before)
+are fed by a buffer halfway along their wires. What remains is one branch
+of the register tree: the input of ``clkbuf_3_4_1_clk_dsp_regs`` and of the
+clone that the repair made of it, and the leaf buffers 231 to 234 and 256
+under it, plus two register clock pins of ``u_pm_hs/u_code_sync`` at TT and
+FF (67.6 ps at TT, which the sign-off's ``clocks`` check also fails). The
+repair read 59.7 ps at worst on its placement estimates, where the routed
+wires give 116 ps on the same pins: it judged these nets on the wrong
+parasitics, and should run on global-route parasitics or with a lower
+target.
+
 Third routed top
 ----------------
 

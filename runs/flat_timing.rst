@@ -1,6 +1,48 @@
 Flat timing of the whole hierarchy
 ==================================
 
+Fifth run
+---------
+
+``make flat-timing FLAT_FROM=flow`` (the flow's final netlist and
+extraction of both levels) on the fifth routed top (layout of ``0f6def7``)
+and the lane of ``7a33f75``, one corner a session. The same runs on the sign-off's parasitics:
+they were still running when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func800
+     - +8.3 / +26.5
+     - +267.8 / -5.1
+   * - func400
+     - +8.3 / +26.5
+     - +269.5 / -0.8
+   * - shift
+     - +684.1 / +27.3
+     - +835.9 / -0.7
+
+The lane-to-link path of the fourth run now passes: the lanes' views are
+written for the edges that their gates give (35 ps at FF, was 45) and the
+top's hold repair derates the lanes' arcs by 0.92 early. The misses moved:
+
+- func800 at FF, -5.1 ps: 14 bin inputs of lane 4 (``bin_first[4]`` to
+  ``u_lane4/u_ingress/in_first``, then ``in_x``, ``in_pilot`` and ``in_e``
+  bits). The input's budget counts from the ports' reference, a lane 1
+  register at 324.5 ps; lane 4's capturing register sits at 386.6 ps, behind
+  four delay buffers of the lane balance and a leaf of 20 loads. The top's
+  analysis, which reads lane 4's hold from its view, found no miss there:
+  the view times the lane's inputs' hold 4 to 6 ps better than flat timing
+  does. The derate covers only the lanes' outputs; the inputs need the same
+  margin in the lane's own input hold budget.
+- func400 at FF, -0.8 ps: two scan inputs of ``u_pool/model_beats``, and
+  shift at FF, -0.7 ps: the scan path from ``u_link0`` to
+  ``u_decode/staged[22]``, which the top's own final analysis and the
+  sign-off show as well (``top_backend.rst``).
+
 Fourth run
 ----------
 

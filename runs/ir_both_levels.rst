@@ -88,3 +88,31 @@ the window run's VDD voltage file cut short at line 1,000
 (``tests/cases/ir_line_cut.awk``, ``make ir-total-cases``) it stops with
 ``FAIL build/signoff/equ_lane_reseed/ir/VDD.voltage.csv line 1000 cannot be
 read``.
+
+Fifth routed top (layout of ``0f6def7``)
+----------------------------------------
+
+On the top's whole run of the fifth layout (``top_signoff.rst``) with the
+same lane runs, ``scripts/ir_total.py --lane-peak`` (the command of ``make
+ir-total-reseed`` after its lane run, which was not repeated):
+
+.. code-block:: text
+
+   rail   worst lane top at pins    lane     sum top cells   scaled  percent  limit
+   VDD    u_lane0           2.82    3.52    6.34      4.79     8.13    1.29%   3.0%
+   VDDS   u_lane5           3.03    3.52    6.55         -     8.40    1.33%   3.0%
+   VSS    u_lane6           4.02    2.55    6.57      8.23    10.87    1.73%   3.0%
+   ir_total: PASS VDD 1.290% of 0.63 V (at most 3.0), 8.13 mV at u_lane0 and u_ingress/hold8855 (30.64, 275.40)
+   ir_total: PASS VDDS 1.334% of 0.63 V (at most 3.0), 8.40 mV at u_lane5 and u_ingress/hold8855 (30.64, 275.40)
+   ir_total: PASS VSS 1.726% of 0.63 V (at most 3.0), 10.87 mV at u_pool/_32500_ (331.80, 36.99) (top only)
+   ir_total: PASS
+
+``make ir-total`` (the estimate) gives 2.98%, 3.09% and 4.03% on the same
+runs and fails; it is kept as an upper bound, and ``make post`` runs
+``ir-total-reseed`` and ``ir-maps`` on its scale instead.
+
+Maps at 1.25 times the re-seed's peak (``make ir-maps``; the lane's from the
+window run, drawn by ``make ir-total-reseed``): ``ir_top_vdd.png``,
+``ir_top_vdds.png`` (the switched grid, own analysis of the final database,
+worst 4.00 mV at lane 5's pins), ``ir_top_vss.png``,
+``ir_lane_vdd_reseed.png`` and ``ir_lane_vss_reseed.png``.

@@ -282,3 +282,36 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - ECO in the chain: north copies to the mean, one setup endpoint sized,
        92 hold buffers; two slew misses on nets over R to lane 6's north copy
        (``top_backend.rst``); the whole sign-off judges this layout
+   * - ``0f6def7``
+     - top tree stage (fourth placement)
+     - +10.6 / 0
+     - +15.0
+     - n/a
+     - n/a
+     - 42,038
+     - 5,811.2
+     - repeater chains for the four nets across R (24 BUFx12f), tree slew
+       repair (worst tree input 122.8 to 59.7 ps at SS on estimates), lane
+       views at 70/47/35 ps, early derate 0.92 on the lanes; 3,960 hold
+       buffers (``top_backend.rst``, fifth pass)
+   * - ``0f6def7``
+     - top global route, repaired
+     - +4.5 / 0
+     - +9.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 493 hold buffers (581 in the fourth pass); no longer negative at
+       global route
+   * - ``0f6def7``
+     - top detailed route, ECO and final (extracted)
+     - +11.0 / 0
+     - -0.7
+     - n/a
+     - 0 after the route, 0 after the ECO
+     - 42,891
+     - 5,899.2
+     - electrical report clean; one scan hold path 0.7 ps short after the
+       ECO's reroute (``top_backend.rst``); the whole sign-off judges this
+       layout

@@ -1,6 +1,103 @@
 Top back end: clock tree, routing and final database
 ====================================================
 
+Fifth pass
+----------
+
+The top was taken from its fourth pass's placement (unchanged) through the
+tree, routes, ECO and final stages again with the changes of ``6817063``
+and ``0f6def7``: repeater chains for the four nets that cross R
+(``flow/top/north_nets.tcl``), a clock slew repair of the tree's buffer and
+gate inputs before the balancing (``flow/top/clock_slew_repair.tcl``), the
+lanes' views written for 70, 47 and 35 ps clock edges, and an early derate of
+0.92 on the lanes' arcs in the repair stages (``flow/top/lane_derate.tcl``).
+Figures are the flow's own, setup at SS and hold at FF in ``func800``; the
+tree, route and ECO rows include the derate, the final row does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Overflow or markers
+     - Run time
+   * - Placement (the fourth pass's)
+     - 37,530
+     - +1.7 / 0
+     - n/a
+     - n/a
+     - not rerun
+   * - Tree built and balanced, before repair
+     - n/a
+     - -28.3 / -568
+     - -38.5 / -6,766
+     - n/a
+     - n/a
+   * - Tree stage, after repair (3,960 hold buffers)
+     - 42,038
+     - +10.6 / 0
+     - +15.0 / 0
+     - n/a
+     - 15 min
+   * - Global route
+     - n/a
+     - -142.2 / -29,197
+     - -46.7 / -1,520
+     - overflow 0
+     - n/a
+   * - Global route, after repair (272 repair and 493 hold buffers)
+     - n/a
+     - +4.5 / 0
+     - +9.7 / 0
+     - overflow 0
+     - 12 min
+   * - Detailed route (12 threads)
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - 55 min
+   * - ECO on the extracted wires (4 north delay buffers, 77 hold buffers)
+     - 42,891
+     - -3.8 before, +12.6 after (repair's estimate)
+     - -2.5 before, +8.0 after
+     - 0 markers
+     - 40 min
+   * - Final, extracted (func800 and func400)
+     - 42,891
+     - +11.0 / 0
+     - -0.7 / -0.7
+     - n/a
+     - 4 min
+
+What it shows
+~~~~~~~~~~~~~
+
+- The chains: six BUFx12f a net, 100 um apart, from each driver south below
+  K, west along the strip, up the always-on half of the lane 3/4 channel and
+  east along the north channel, 24 buffers for the four nets (the close
+  signals of the north copies of lanes 5, 6 and 7, and ``test_mode``). The
+  final stage's electrical report (``report_check_types -max_slew``) lists
+  no violation, where the fourth top had 475 and 447 ps.
+- The slew repair took the worst buffer or gate input of the tree from
+  122.8 ps to 59.7 ps at SS on placement estimates in five rounds: 8 buffers
+  halfway along the long wires to the outer lanes' gates, 9 drivers of the
+  level above the leaves made BUFx24, and 4 of them cloned. The lanes were
+  then balanced with 20 delay buffers ahead of their gates (lane pins
+  303.8 to 316.3 ps at SS).
+- Global route repaired to +4.5 / +9.7 ps, against -15.6 / -6.3 ps in the
+  fourth pass, with 493 hold buffers (581). Detailed routing ended with no
+  marker in 55 minutes.
+- The final extraction gives +11.0 ps of setup at SS, and -0.7 ps of hold at
+  FF on one scan path, ``u_link0/lane_cmd_data[12]`` to the SI pin of
+  ``u_decode/staged[22]``, whose capture leaf (behind a BUFx24 of the slew
+  repair) comes 55 ps after the launch leaf. The ECO's repair had it at
+  +8.0 ps or more before its incremental route; the reroute of 2,115 nets
+  moved it by about 9 ps. It was not repaired again: a second ECO round and
+  a second sign-off did not fit in this pass.
+
 Fourth pass
 -----------
 

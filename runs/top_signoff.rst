@@ -1,6 +1,74 @@
 Top sign-off
 ============
 
+Fifth routed top
+----------------
+
+The whole run with ``--record``, ``signoff run signoff/equ_top.toml -j 12
+--record``, on the fifth routed top (layout of ``0f6def7``,
+``top_backend.rst``) and the lane's routed views, with the flow's own flat timing and clock slew checks (one session at a
+time) and the hand-off build beside it, ended
+after 1 h 8 min (peak resident memory 16.8 GB). The tool's own lines
+(failing items cut at 200 characters):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 70 s
+   PASS  structure    6 of 6 items passed, 88 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    8 of 8 items passed, 183 s
+   PASS  placement    4 of 4 items passed, 317 s
+   PASS  bench        16 of 16 items passed, 360 s
+   PASS  grid         9 of 9 items passed, 648 s
+   PASS  coverage     3 of 3 items passed, 729 s
+   PASS  gatesim      24 of 24 items passed, 752 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  rtl          7 of 7 items passed, 997 s
+   PASS  macros       7 of 7 items passed, 1326 s
+   PASS  power        4 of 4 items passed, 1366 s
+   PASS  parasitics   3 of 3 items passed, 1555 s
+   FAIL  electrical   19 of 20 items passed, 1555 s
+           fail pending/*: nothing fails under the pending row equ_top:electrical:*: remove the row
+   FAIL  slack        60 of 63 items passed, 1558 s
+           fail hold/func800/FF: -0.000705 ns (at least 0), u_link0/lane_cmd_data[12]$_DFF_P_/QN to u_decode/staged[22]$_DFFE_PP_/SI; 1 of 13363 endpoints miss, by 0.000705 ns in all
+           fail hold/func400/FF: -0.000705 ns (at least 0), u_link0/lane_cmd_data[12]$_DFF_P_/QN to u_decode/staged[22]$_DFFE_PP_/SI; 1 of 12439 endpoints miss, by 0.000705 ns in all
+           fail hold/shift/FF: -0.000705 ns (at least 0), u_link0/lane_cmd_data[12]$_DFF_P_/QN to u_decode/staged[22]$_DFFE_PP_/SI; 1 of 13363 endpoints miss, by 0.000705 ns in all
+   PASS  corners      14 of 14 items passed, 1558 s
+   PASS  lvs          7 of 7 items passed, 1816 s
+   PASS  ir           3 of 3 items passed, 2062 s
+   PASS  exceptions   3 of 3 items passed, 2983 s
+   FAIL  clocks       21 of 24 items passed, 2984 s
+           fail slew/func800/TT: 67.643 ps (at most 60), u_pm_hs/u_code_sync/out[0]$_DFF_P_/CLK; 2 of 6052 pins over
+           fail slew/func400/TT: 67.643 ps (at most 60), u_pm_hs/u_code_sync/out[0]$_DFF_P_/CLK; 2 of 6052 pins over
+           fail slew/shift/TT: 67.643 ps (at most 60), u_pm_hs/u_code_sync/out[0]$_DFF_P_/CLK; 2 of 6052 pins over
+   PASS  constrained  26 of 26 items passed, 2984 s
+   PASS  sdc          30 of 30 items passed, 2987 s
+   PASS  routing      6 of 6 items passed, 3580 s
+   PASS  drc          3 of 3 items passed, 4088 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_block_cycles=128 bench_loop_cycles=194 bench_block_cycles_400g=128 bench_loop_cycles_400g=178 synth_cells=33993 die_area_um2=1.9686e+05 core_area_um2=1.9654e+05 cell_area_um2=5904.5 wire_length_um=3.5092e+05 power_mw=355.74 period_ns=1 setup_slack_ns=0.010981 hold_slack_ns=-0.000705 timed_endpoints=41789 exceptions=18 excepted_endpoints=176 max_delays_ns=1
+   SIGNOFF FAIL equ_top (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``electrical`` passes on every item: the four nets across R have their
+  repeater chains. Its one failing item is the pending row, which nothing
+  failed under any more; the row is removed.
+- ``slack`` fails on one hold path at FF, the same in all three modes:
+  ``u_link0/lane_cmd_data[12]`` to the SI pin of ``u_decode/staged[22]``,
+  -0.7 ps, as the flow's final analysis has it (``top_backend.rst``). Setup
+  is met everywhere (+11.0 ps at SS).
+- ``clocks`` fails on two register clock pins at TT, 67.6 ps against 60 ps,
+  at ``u_pm_hs/u_code_sync`` (a clk_dsp synchroniser of the power
+  handshake's code); port skew passes. The fourth layout passed this check.
+- DRC (408 windows), LVS, routing, levels, goals and ``ir`` pass.
+
 Fourth routed top, whole run alone
 ----------------------------------
 

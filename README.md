@@ -10,9 +10,9 @@ block: eight copies of the hardened lane partition `equ_lane` (seven
 `fakeregfile_64x64` SRAMs each) under the top `equ_top`. Lanes 4 to 7 sit on
 the switched rail VDDS and are clamped while it is off (400G mode).
 
-![The routed top (commit `a6c4fb6`): the eight lanes in a row along the north edge under the M8/M9 mesh (lanes 4 to 7 under the VDDS grid of region R), the strip of the top's logic along the south edge](runs/top_final.png)
+![The fifth routed top (layout of commit `0f6def7`): the eight lanes in a row along the north edge under the M8/M9 mesh (lanes 4 to 7 under the VDDS grid of region R), the strip of the top's logic along the south edge, the keep-out K under the lane 4/5 channel](runs/top_final.png)
 
-The design is not signed off: the lane's whole sign-off passes, and the top's is open on the items listed below. doc/integration.rst tells a chip team how to
+The design is not signed off: the lane's whole sign-off passes; the top's whole run on its fifth layout fails on one hold path 0.7 ps short and on two register clock pins over the clock slew limit at TT, and the project's own flat timing and clock slew checks are open (below). doc/integration.rst tells a chip team how to
 place, supply, clock and test the block, and which hand-off views `make
 handoff` builds.
 
@@ -46,26 +46,28 @@ power and IR figures.
 | SLVT share, lane routed | at most 35% | 23.7% of cells | `make vt-util`, `a6c4fb6` |
 | Lane cells | 50,000 planned (locked), 1.5x bar | 60,257 after synthesis, 63,046 routed | `runs/signoff.csv` |
 | Top placed timing, func800 | within 50 ps of 1 ns at SS | +1.7 ps | `runs/runs.rst`, `23d18c4` |
-| Top after the clock tree, setup / hold | 0 ps | +9.8 ps / +14.8 ps, 3,734 hold buffers (was 4,874) | `runs/hold_buffers.rst`, `23d18c4` |
-| Top at global route, repaired, setup / hold | 0 ps | -15.6 ps / -6.3 ps | `runs/runs.rst`, `751bf41` |
-| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +2.6 ps / +6.3 ps | `runs/top_backend.rst`, `a6c4fb6` |
-| Top detailed route | 0 markers | 1 after the route, 0 after the ECO | `runs/top_backend.rst` |
-| Top sign-off | SIGNOFF PASS | no verdict: the whole run at `a6c4fb6` was killed for memory after 65 minutes, with 24 checks passed and `electrical` open on its pending row; routing passed on its own run (`--only`), whose DRC was stopped after 72 of 408 windows, so DRC, levels and goals were not judged | `runs/top_signoff.rst` |
-| Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` passes, 63 of 63 items | `runs/top_signoff.rst`, `a6c4fb6` |
-| Top port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` passes, 24 of 24 items (north copies 543.8 ps against the registers' mean of 543.1 ps at SS) | `runs/top_signoff.rst`, `runs/top_backend.rst` |
-| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 5.41 / 3.03 / 8.39 mV, 0.77% / 0.43% / 1.20% of 0.7 V (estimate) | the sign-off's IR logs, `a6c4fb6` |
-| Top power on the workload at TT | none | 15.2 mW in the top's own cells, plus eight lanes at 42.5 mW (estimate) | the sign-off's `power/instances.tsv`, `a6c4fb6` |
+| Top after the clock tree, setup / hold | 0 ps | +10.6 ps / +15.0 ps, 3,960 hold buffers | `runs/top_backend.rst` (fifth pass), `0f6def7` |
+| Top at global route, repaired, setup / hold | 0 ps | +4.5 ps / +9.7 ps (fourth pass: -15.6 / -6.3) | `runs/top_backend.rst`, `0f6def7` |
+| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +11.0 ps / -0.7 ps (one scan path) | `runs/top_backend.rst`, `0f6def7` |
+| Top detailed route | 0 markers | 0 after the route, 0 after the ECO | `runs/top_backend.rst`, `0f6def7` |
+| Top sign-off | SIGNOFF PASS | fifth layout: SIGNOFF FAIL on `slack` (one hold path, -0.7 ps), `clocks` (two register clock pins at TT) and `electrical` (only its pending row, which nothing fails under any more, now removed); 26 checks passed, DRC, LVS, routing, levels, goals and ir among them | `runs/top_signoff.rst`, `0f6def7` |
+| Top sign-off, fourth layout (run alone) | SIGNOFF PASS | SIGNOFF FAIL on `record` only (run without `--record`), `electrical` open on its pending row; 28 checks passed, DRC, levels and goals among them | `runs/top_signoff.rst`, `a6c4fb6` |
+| Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 60 of 63: hold -0.7 ps at FF in func800, func400 and shift, one endpoint (`u_link0/lane_cmd_data[12]` to the SI pin of `u_decode/staged[22]`); setup met everywhere | `runs/top_signoff.rst`, `0f6def7` |
+| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 21 of 24: two register clock pins at 67.6 ps at TT (`u_pm_hs/u_code_sync`), port skew met | `runs/top_signoff.rst`, `0f6def7` |
+| Top electrical (sign-off) | 320 ps slew | passes: the four nets across R now run through repeater chains (the fourth layout had 475 and 447 ps) | `runs/top_signoff.rst`, `0f6def7` |
+| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.79 / 3.03 / 8.23 mV, 0.68% / 0.43% / 1.18% of 0.7 V (estimate) | the sign-off's IR logs, `0f6def7` |
+| Top power on the workload at TT | none | 15.4 mW in the top's own cells, plus eight lanes at 42.5 mW (estimate) | the sign-off's `power/instances.tsv`, `0f6def7` |
 | Top static IR drop before routing, VDD / VDDS / VSS | 1.6% | 0.77% / 0.81% / 1.18% (estimate) | `make top-ir-estimate`, `23d18c4` |
-| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | not computed on the fourth top (`make ir-total` reads the whole run's report, which the killed run did not write); on the third top with the lane at its earlier 81.2 mW: 2.24% / 2.35% / 2.995% (estimate; open question on the re-seed's peak, see below) | `scripts/ir_total.py`, `d234bff` |
-| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | SS +2.6 / +0.9 ps, FF -1.7 ps in func800 and func400 (open), shift passes | `runs/flat_timing.rst`, `a6c4fb6` |
-| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (75/55/45 ps), other pins 60 ps at TT scaled | lane pins pass (worst 67.7 ps at SS); 36, 87 and 148 other pins over at SS, TT and FF (open) | `runs/clock_slew.rst`, `a6c4fb6` |
-| SLVT share, top routed | at most 35% | 15.4% of cells | `make vt-util`, `a6c4fb6` |
+| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | fifth layout: 1.29% / 1.33% / 1.73% with the lane's own run over its re-seed (44.95 mW against 42.54 mW); fourth layout: 1.29% / 1.33% / 1.76% with the lane's own run over its re-seed (44.95 mW), where the earlier estimate that packed the re-seed's power into its 96 cycles gave 2.98% / 3.09% / 4.10% (estimate) | `runs/ir_both_levels.rst`, `make ir-total-reseed` |
+| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the flow's extraction: SS +8.3 / +26.5 ps in func800 and func400; FF hold -5.1 ps in func800 (bin inputs of lane 4), -0.8 ps in func400, -0.7 ps in shift (open) | `runs/flat_timing.rst`, `0f6def7` |
+| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the flow's extraction: every lane and gate pin passes (worst lane pin 67.2 ps at SS); 8, 26 and 71 other pins over at SS, TT and FF (36, 87 and 148 on the fourth layout; open) | `runs/clock_slew.rst`, `0f6def7` |
+| SLVT share, top routed | at most 35% | 15.5% of cells | the final stage's report, `0f6def7` |
 | Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `scripts/reset_x_sim.sh`, `a6c4fb6` |
 | Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `scripts/scan_shift_sim.sh`, `a6c4fb6` |
 | 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `runs/x400g.rst`, `a6c4fb6` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
 | Top outline | 196,859 um2 (locked) | 594.702 x 331.020 um, 196,858 um2 | the frozen outline (`make check-floorplan`) |
-| Top cells of its own | 34,000 planned (locked) | 33,993 after synthesis, 37,530 placed, 42,759 routed | `runs/runs.rst` |
+| Top cells of its own | 34,000 planned (locked) | 33,993 after synthesis, 37,530 placed, 42,891 routed | `runs/runs.rst` |
 | Block rate, 800G / 400G | at most 128 cycles a block | 128 / 128 | bench, `FIGURE block_cycles` |
 | Loop latency, 800G / 400G | at most 256 cycles | 194 / 178 | bench, `FIGURE loop_cycles` |
 | Coverage, lines / branches | 90% | top 99.40% / 98.58%, lane 99.56% / 98.83% | `signoff run --only ...,coverage,mutants` at `83960eb` (top), lane sign-off at `7a33f75` |
@@ -77,60 +79,61 @@ Closed: the specification, reference model and RTL of both levels (frozen,
 with the lane clock gate's cell size changed); the bench with its coverage
 and mutant bars at both levels; the lane's whole sign-off (SIGNOFF PASS at
 `7a33f75`); the top routed to GDS through its ECO stage with no router
-marker, setup and hold met in the flow's extraction and in the sign-off's
-slack check (63 of 63 items); the top's static IR drop within its 1.6% share
-on VDD, VDDS and VSS (the extra M5 pair at K's west edge took the VSS
-estimate from 1.36% to 1.18%); the tree balanced on the lanes (3,734 hold
-buffers at the tree stage, none on the bin inputs); the scan shift,
-four-state reset and 400G simulations of the final netlists; the hand-off
-views with their checks (`make handoff`, run on the third routed top).
+marker; the top's electrical check (the four nets that cross region R now
+run through repeater chains up the always-on half of the lane 3/4 channel);
+DRC, LVS, routing, levels and goals of the top (fourth layout, whole run
+alone; LVS and routing on the fifth too); the top's static IR drop within
+its 1.6% share on VDD, VDDS and VSS; the IR drop of both levels at 1.25
+times the re-seed's peak within 3% per rail on the fourth layout, now from a
+power run over the re-seed itself (`runs/ir_both_levels.rst`); the scan
+shift, four-state reset and 400G simulations of the fourth layout's final
+netlists; the hand-off views with their checks (`make handoff`, run on the
+fifth layout).
 
-The top's whole run at `a6c4fb6` (`runs/top_signoff.rst`) was killed by the
-kernel's out-of-memory killer after 65 minutes, while the project's own flat
-timing and clock slew checks ran beside it, and printed no verdict. Up to
-then 24 checks had passed (among them slack, clocks, ir, lvs, power, grid,
-crossings, rtl and the bench with its coverage and mutants) and `electrical`
-was open on its pending row. A run of routing, DRC, levels and goals on
-their own passed routing, but its DRC (72 of 408 windows in 38 minutes at six
-jobs) was stopped so that this pass could land: DRC, levels and goals of this
-top were not judged.
+The fifth routed top (layout of `0f6def7`, `runs/top_backend.rst`) added
+the repeater chains across R, a clock slew repair of the tree before its
+balancing, lane views written for the edges that the lane clock gates give
+(70, 47 and 35 ps), and an early derate on the lanes' arcs for hold repair.
+Its whole sign-off (`runs/top_signoff.rst`) ends SIGNOFF FAIL on slack and
+clocks, the two items below; electrical, DRC, LVS, routing, levels, goals
+and ir pass.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open:
 
-- Electrical: two nets from the strip to lane 6's north clamp-enable copy
-  cross region R (285 um) without a repeater, since no always-on cell may
-  stand in R, and see 475 ps and 447 ps of slew at SS against 320 ps. They
-  need a repeater chain up the always-on half of the lane 3/4 channel, as the
-  north clock branch has.
-- Clock slew (`make clock-slew`): every lane clock pin is now within the
-  lanes' views' edge (worst 67.7 ps at SS against 75 ps), but 36 other tree
-  pins at SS (worst 116 ps at a leaf buffer's input against 86.6 ps, and the
-  clock inputs of the gates of lanes 0 and 7), 87 at TT and 148 at FF are
-  over the limit derived from the sign-off's 60 ps at TT. The level above
-  the leaves still spreads its leaf buffers over long wires.
-- Flat timing (`make flat-timing`): -1.7 ps of hold at FF in func800 and
-  func400, from lane 2's reducer to its link. The lane's fast view is written
-  for a 45 ps clock edge, while the ICGx5 drives the lane's pin with about 19
-  ps at FF, so the top's repair, which times the lane by its view, left the
-  path short. The views' edges should follow the measured slews.
-- The IR drop of both levels per rail at 1.25 times peak (`make ir-total`)
-  was not computed on the fourth top, since it reads the top's whole-run
-  report. On the third top it gave 2.24%, 2.35% and 2.995% on VDD, VDDS and
-  VSS with a single scale for the peak; an analysis of the lane at its peak
-  powers shows the re-seed logic drawing its current in one spot, which gives
-  6.0 mV of lane drop if the re-seed's power spreads over its computation and
-  blend, and 13.5 mV if it is packed into its 96 cycles, enough to pass 3% on
-  every rail in the first case and not in the second
-  (`runs/ir_lane_vdd_reseed.png`). A power run on a window over one re-seed
-  (the sign-off's `power.from_ns` and `to_ns`) is needed to settle it.
+- Hold at the top (sign-off `slack`): one scan path, `u_link0/lane_cmd_data[12]`
+  to the SI pin of `u_decode/staged[22]`, is 0.7 ps short at FF in every
+  mode. The ECO's repair had it at +8 ps or more on its own extraction; its
+  incremental reroute of 2,115 nets moved it. A second ECO round and a
+  second whole run did not fit in this pass.
+- Clock pins (sign-off `clocks`): two register clock pins of the clk_dsp
+  synchroniser `u_pm_hs/u_code_sync` see 67.6 ps at TT against 60 ps, which
+  the fourth layout passed.
+- Clock slew (`make clock-slew`, `signoff/pending`): on the flow's
+  extraction of the fifth layout every lane clock pin and every gate pin
+  passes, but 8 other pins at SS (worst 116.3 ps against 86.6 ps, on one
+  branch of the level above the leaves and its clone), 26 at TT and 71 at
+  FF are over. The tree's slew repair judged these nets on placement
+  estimates, which read 59.7 ps where the routed wires give 116 ps.
+- Flat timing (`make flat-timing`, `signoff/pending`): on the flow's
+  extraction of the fifth layout, -5.1 ps of hold at FF in func800 on 14 bin
+  inputs of lane 4, -0.8 ps in func400 on two scan inputs of the pool, and
+  -0.7 ps in shift on the scan path that the sign-off fails too. The lane's
+  views time its inputs' hold 4 to 6 ps better than flat timing does; the
+  fourth layout's miss on a lane output (-1.7 ps) is gone with the views'
+  new edges and the early derate on the lanes' arcs.
 - Six mutant survivors (top 6, 8, 18 and 22, lane 27 and 92) are listed
   with the logic that each changes and why no port shows it; one of them
   (lane 27) is equivalent to the design.
+- The scan shift, four-state reset and 400G simulations ran on the fourth
+  layout's netlists (`a6c4fb6`), not on the fifth's, which adds the repeater
+  chains and the tree's buffers.
 - `make signoff` from a clean checkout has not been run in one piece: the
   lane was last rebuilt from synthesis at `c23ce48` and its layout is
-  unchanged since, and the top was rebuilt from synthesis in this pass, stage
-  by stage. The hand-off views were built and checked on the third routed top
-  only.
+  unchanged since; the top's fifth pass started from the fourth pass's
+  placement, stage by stage. Release 1.0 has not been made.
+- The README's layout picture draws the top with its M8/M9 mesh over the
+  lanes; a legible picture of the top's own cells and the lanes' outlines
+  is still to be drawn.
 - The UPF is written but OpenROAD's `read_upf` accepts only its domain and
   isolation commands; the sign-off does not judge UPF.
 
