@@ -216,18 +216,17 @@ Known limitations and open items
 The block is not signed off. Its state, with the run of each figure, is in
 the README. The open items that matter to you:
 
-- Two nets from the strip to lane 6's north clamp-enable copy cross region R
-  without a repeater and see 475 ps and 447 ps of slew at SS, over the
-  kit's 320 ps.
-- Flat timing of the whole hierarchy misses hold at FF by 1.7 ps on one path
-  from lane 2 to its link, because the lane's fast view is written for a
-  slower clock edge than its gate gives.
-- The top's clock tree has leaf buffer and gate inputs over the project's
-  own clock slew limits (up to 116 ps at SS against 86.6 ps); every lane
-  clock pin and every register clock pin is within its limit.
-- Static IR at 1.25 times peak is within 3% per rail when the re-seed's
-  power is spread over its computation and blend; a power run over one
-  re-seed window is still needed to confirm it.
+- Hold: one scan path at the top, from ``u_link0`` to the SI pin of
+  ``u_decode/staged[22]``, is 0.7 ps short at FF in every mode (the
+  sign-off's ``slack``); flat timing of the whole hierarchy also misses hold
+  at FF by up to 5.1 ps on 14 bin inputs of lane 4 in func800.
+- Two register clock pins of ``u_pm_hs/u_code_sync`` see 67.6 ps of clock
+  slew at TT, over the 60 ps limit, and 8 tree buffer inputs at SS (26 at TT,
+  71 at FF) are over the project's own clock slew limits; every lane clock
+  pin and gate pin is within its limit.
+- Static IR at 1.25 times the re-seed's peak, from a power run over the
+  re-seed itself, is 1.29%, 1.33% and 1.73% on VDD, VDDS and VSS, within 3%
+  (estimates on the SRAM's abstract model).
 - The lane's final netlist still holds the RVT and SLVT filler cells as
   instances without logic; OpenSTA reads them as black boxes.
 - The UPF gives both domains, their supply states and the clamps as existing

@@ -55,8 +55,8 @@ Fifth routed top
 ``make clock-slew SLEW_FROM=flow`` on the flow's extraction of the fifth
 routed top (layout of ``0f6def7``), whose tree stage repaired the slew of
 every buffer and gate input to 60 ps at SS on placement estimates
-(``flow/top/clock_slew_repair.tcl``). The same check on the sign-off's
-parasitics was still running when this record was written.
+(``flow/top/clock_slew_repair.tcl``). The same nine runs on the sign-off's
+netlist and parasitics (``make clock-slew``) gave the same figures.
 
 .. list-table::
    :header-rows: 1

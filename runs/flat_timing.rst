@@ -6,8 +6,8 @@ Fifth run
 
 ``make flat-timing FLAT_FROM=flow`` (the flow's final netlist and
 extraction of both levels) on the fifth routed top (layout of ``0f6def7``)
-and the lane of ``7a33f75``, one corner a session. The same runs on the sign-off's parasitics:
-they were still running when this record was written.
+and the lane of ``7a33f75``, one corner a session. The same six runs on the sign-off's netlist and
+parasitics (``make flat-timing``) gave the same figures to 0.1 ps.
 
 .. list-table::
    :header-rows: 1

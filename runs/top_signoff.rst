@@ -67,6 +67,12 @@ after 1 h 8 min (peak resident memory 16.8 GB). The tool's own lines
 - ``clocks`` fails on two register clock pins at TT, 67.6 ps against 60 ps,
   at ``u_pm_hs/u_code_sync`` (a clk_dsp synchroniser of the power
   handshake's code); port skew passes. The fourth layout passed this check.
+  Their leaf buffer, ``clkbuf_leaf_163_clk_dsp_regs`` at (78.0, 52.9) um,
+  drives nine pool registers beside it and these two at 144 to 152 um, 70 um
+  away: the builder's cluster spans 80 um. The tree's slew repair left
+  register clock pins alone, since none was over in the fourth layout; a
+  smaller sink cluster diameter, or the repair extended to register pins,
+  would serve.
 - DRC (408 windows), LVS, routing, levels, goals and ``ir`` pass.
 
 Fourth routed top, whole run alone

@@ -59,8 +59,8 @@ power and IR figures.
 | Top power on the workload at TT | none | 15.4 mW in the top's own cells, plus eight lanes at 42.5 mW (estimate) | the sign-off's `power/instances.tsv`, `0f6def7` |
 | Top static IR drop before routing, VDD / VDDS / VSS | 1.6% | 0.77% / 0.81% / 1.18% (estimate) | `make top-ir-estimate`, `23d18c4` |
 | IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | fifth layout: 1.29% / 1.33% / 1.73% with the lane's own run over its re-seed (44.95 mW against 42.54 mW); fourth layout: 1.29% / 1.33% / 1.76% with the lane's own run over its re-seed (44.95 mW), where the earlier estimate that packed the re-seed's power into its 96 cycles gave 2.98% / 3.09% / 4.10% (estimate) | `runs/ir_both_levels.rst`, `make ir-total-reseed` |
-| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the flow's extraction: SS +8.3 / +26.5 ps in func800 and func400; FF hold -5.1 ps in func800 (bin inputs of lane 4), -0.8 ps in func400, -0.7 ps in shift (open) | `runs/flat_timing.rst`, `0f6def7` |
-| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the flow's extraction: every lane and gate pin passes (worst lane pin 67.2 ps at SS); 8, 26 and 71 other pins over at SS, TT and FF (36, 87 and 148 on the fourth layout; open) | `runs/clock_slew.rst`, `0f6def7` |
+| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the sign-off's parasitics (the flow's extraction gives the same): SS +8.3 / +26.5 ps in func800 and func400; FF hold -5.1 ps in func800 (bin inputs of lane 4), -0.8 ps in func400, -0.7 ps in shift (open) | `runs/flat_timing.rst`, `0f6def7` |
+| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the sign-off's parasitics (the flow's extraction gives the same): every lane and gate pin passes (worst lane pin 67.2 ps at SS); 8, 26 and 71 other pins over at SS, TT and FF (36, 87 and 148 on the fourth layout; open) | `runs/clock_slew.rst`, `0f6def7` |
 | SLVT share, top routed | at most 35% | 15.5% of cells | the final stage's report, `0f6def7` |
 | Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `scripts/reset_x_sim.sh`, `a6c4fb6` |
 | Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `scripts/scan_shift_sim.sh`, `a6c4fb6` |
@@ -107,15 +107,16 @@ Open:
   second whole run did not fit in this pass.
 - Clock pins (sign-off `clocks`): two register clock pins of the clk_dsp
   synchroniser `u_pm_hs/u_code_sync` see 67.6 ps at TT against 60 ps, which
-  the fourth layout passed.
-- Clock slew (`make clock-slew`, `signoff/pending`): on the flow's
-  extraction of the fifth layout every lane clock pin and every gate pin
+  the fourth layout passed: their leaf buffer drives nine pool registers
+  beside it and these two 70 um away.
+- Clock slew (`make clock-slew`, `signoff/pending`): on the sign-off's
+  parasitics of the fifth layout every lane clock pin and every gate pin
   passes, but 8 other pins at SS (worst 116.3 ps against 86.6 ps, on one
   branch of the level above the leaves and its clone), 26 at TT and 71 at
   FF are over. The tree's slew repair judged these nets on placement
   estimates, which read 59.7 ps where the routed wires give 116 ps.
-- Flat timing (`make flat-timing`, `signoff/pending`): on the flow's
-  extraction of the fifth layout, -5.1 ps of hold at FF in func800 on 14 bin
+- Flat timing (`make flat-timing`, `signoff/pending`): on the sign-off's
+  parasitics of the fifth layout, -5.1 ps of hold at FF in func800 on 14 bin
   inputs of lane 4, -0.8 ps in func400 on two scan inputs of the pool, and
   -0.7 ps in shift on the scan path that the sign-off fails too. The lane's
   views time its inputs' hold 4 to 6 ps better than flat timing does; the
