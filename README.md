@@ -157,7 +157,7 @@ time to `build/stage_times.txt`.
 | `make top-ir-estimate` | A static IR estimate of the top's grid on its placed database, before routing. |
 | `make bench-top`, `make bench-lane` | The bench, its coverage and its mutants at one level. |
 | `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and then `make post`. |
-| `make post` | The project's own checks on the final netlists and databases, each of which fails the target: scan shift through every chain, the four-state reset simulation, the 400G simulation with lanes 4 to 7 unknown, flat timing of the whole hierarchy in every mode at SS and FF, the SLVT share and utilization, the IR drop of both levels per rail at 1.25 times peak with its maps, and the slew at every pin of the top's clock trees. |
+| `make post` | The project's own checks on the final netlists and databases, each of which fails the target: scan shift through every chain, the four-state reset simulation, the 400G simulation with lanes 4 to 7 unknown, flat timing of the whole hierarchy in every mode at SS and FF, the SLVT share and utilization, the IR drop of both levels per rail at 1.25 times peak (`make ir-total-reseed`: the lane's own power and IR run over its first re-seed, then the sum) with its maps, and the slew at every pin of the top's clock trees. `make ir-total` gives the earlier upper-bound estimate. |
 | `make handoff` | The hand-off views in `build/handoff/` (merged GDS, LEF, Liberty of both power modes, netlists, SPEF, SDC, UPF) and their checks; `make handoff-cases` shows each check fail on a bad input. |
 | `make bumps` | The top's bump list for the IR analysis, from its floorplan. |
 
