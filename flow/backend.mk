@@ -78,14 +78,17 @@ top-detail: top-route
 
 # ECO on the routed database: repairs on the extracted wires, then an
 # incremental route of the changed nets. ECO_EDITS may name a file of
-# netlist edits (eco/) for a functional or metal-only change.
+# netlist edits (eco/) for a functional or metal-only change. A second round
+# extracts the result and repairs again only where it misses at zero margin.
 ECO_EDITS ?=
 top-eco: top-detail
 	$(STAGE) top-eco $(TOP_BUILD)/route/eco_stamp \
 	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl \
 	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl $(ECO_EDITS) -- \
 	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
-	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl"
+	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl && \
+	    $(FLOW_ENV) ECO_ROUND=2 $(OPENROAD) -log $(TOP_BUILD)/route/eco2_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
+	    $(FLOW_ENV) ECO_ROUND=2 $(OPENROAD) -log $(TOP_BUILD)/route/eco2.log $(REPO_ROOT)/flow/top/eco.tcl"
 
 top-final: top-eco lane-final
 	$(STAGE) top-final $(TOP_FINAL)/stamp \

@@ -20,15 +20,22 @@ source /opt/signoff/sdc.tcl
 set dsp_outside [at_mean_arrival clk_dsp]
 set pm_outside [at_mean_arrival clk_pm]
 
+# The top's flow tightens the clk_dsp inputs' hold budgets by
+# ::flow_input_hold_margin ps in its repairs (flow/top/lane_derate.tcl); the
+# sign-off reads them at 0. The reference register of the top alone and that
+# of flat timing, where the lanes' registers make most of the mean, are
+# balanced at SS and came 14.6 ps apart at FF in the fifth routed top.
+set dsp_input_min [expr {[info exists ::flow_input_hold_margin] ? -$::flow_input_hold_margin : 0}]
+
 # North edge, bins and taps
 set_input_delay {*}$dsp_outside -max 350 [get_ports {bin_valid[*] bin_first[*] bin_pilot[*] bin_pstart[*] bin_x[*] bin_e[*]}]
-set_input_delay {*}$dsp_outside -min 0 [get_ports {bin_valid[*] bin_first[*] bin_pilot[*] bin_pstart[*] bin_x[*] bin_e[*]}]
+set_input_delay {*}$dsp_outside -min $dsp_input_min [get_ports {bin_valid[*] bin_first[*] bin_pilot[*] bin_pstart[*] bin_x[*] bin_e[*]}]
 set_output_delay {*}$dsp_outside -max 400 [get_ports {bin_ready[*] tap_valid[*] tap_first[*] tap_data[*]}]
 set_output_delay {*}$dsp_outside -min 0 [get_ports {bin_ready[*] tap_valid[*] tap_first[*] tap_data[*]}]
 
 # West edge, control stream
 set_input_delay {*}$dsp_outside -max 550 [get_ports {ctl_valid ctl_sop ctl_eop ctl_data[*]}]
-set_input_delay {*}$dsp_outside -min 0 [get_ports {ctl_valid ctl_sop ctl_eop ctl_data[*]}]
+set_input_delay {*}$dsp_outside -min $dsp_input_min [get_ports {ctl_valid ctl_sop ctl_eop ctl_data[*]}]
 
 # West edge, power handshake
 set_input_delay {*}$pm_outside -max 5000 [get_ports pm_iso_req]
@@ -44,7 +51,7 @@ set pm_scan_ports [get_ports {scan_in[4] scan_out[4]}]
 set dsp_scan_in [delete_from_list [get_ports {scan_in[*]}] $pm_scan_ports]
 set dsp_scan_out [delete_from_list [get_ports {scan_out[*]}] $pm_scan_ports]
 set_input_delay {*}$dsp_outside -max 2000 $dsp_scan_in
-set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
+set_input_delay {*}$dsp_outside -min $dsp_input_min $dsp_scan_in
 set_output_delay {*}$dsp_outside -max 2000 $dsp_scan_out
 set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
 set_input_delay {*}$pm_outside -max 2000 [get_ports {scan_in[4]}]

@@ -7,30 +7,40 @@
 # the outer lanes' gates at the ends of long wires. The tree builder sizes
 # its nets for the kit's 320 ps limit, not for the project's.
 #
-# Every buffer or gate clock input of the trees whose slew at SS, on
-# placement estimates, is over the target is repaired here, before the
-# lanes and the registers are balanced:
+# Every clock input of the trees (buffers, gates and registers) whose slew
+# at SS, on placement estimates, is over the target is repaired here, before
+# the lanes and the registers are balanced:
 # - a net whose loads over 40 um from its driver are three or fewer (a long
-#   wire to the outer gates) gets a buffer halfway to them, which drives
-#   them;
+#   wire to the outer gates, or a leaf with a few far registers) gets a
+#   buffer halfway to them, which drives them;
 # - any other net gets a BUFx24 as its driver, whose output resistance is
 #   half a BUFx12's (the wire's share of these nets' slew is small);
-# - a net whose driver is a BUFx24 already, with only buffer and gate
-#   loads, gets a clone of its driver, which takes the half of the loads on
-#   the far side of the median along the net's longer axis, and stands
-#   halfway from the driver to their centroid (at the centroid, its own
-#   input wire became the next net over the target).
-# The placement estimates read about 30% under the extracted slews of the
-# fourth top on these pins (80 ps against 116 ps at the worst), so the target
-# is 60 ps, 70% of the limit. Registers' clock pins are not touched: none
-# was over.
+# - a net whose driver is a BUFx24 already, with more than three loads,
+#   gets a clone of its driver, which takes the half of the loads on the far
+#   side of the median along the net's longer axis, and stands halfway from
+#   the driver to their centroid (at the centroid, its own input wire became
+#   the next net over the target).
 #
-# Needs block and the slow corner loaded, with the tree's wire RC set.
+# Wire RC: the platform's clock estimate (M5, 19.3 ohm/um) read half the
+# extracted slew: in the fifth routed top the repair left
+# clknet_3_4_0_clk_dsp_regs at 59.7 ps on estimates, and extraction gave
+# 116 ps (3.49 kOhm over 76 um from driver to far load). Over the 96 clock
+# nets of that top with more than 30 um of half-perimeter, the extracted
+# resistance was 36.7 ohm and the capacitance 0.186 fF per um of
+# half-perimeter (medians; 20.6 and 63.2 ohm at the 10th and 90th
+# percentiles). The repair estimates with those figures and a target of
+# 70 ps at SS, 81% of the limit. Register clock pins are repaired too: two
+# of them (u_pm_hs/u_code_sync, 70 um from their leaf buffer) were over the
+# sign-off's 60 ps at TT in that top.
+#
+# Needs block and the slow corner loaded. Leaves the tree's wire RC on M5,
+# as the callers set it.
 
-set clock_slew_target 60.0
+set clock_slew_target 70.0
 set clock_slew_rounds 6
+set_wire_rc -clock -resistance 0.0367 -capacitance 0.186
 
-# Buffer and gate clock inputs on the trees, as odb pins
+# Buffer, gate and register clock inputs on the trees, as odb pins
 proc tree_buffer_loads {} {
   global block
   set loads {}
@@ -45,7 +55,8 @@ proc tree_buffer_loads {} {
       set inst [$pin getInst]
       set master [[$inst getMaster] getName]
       set name [[$pin getMTerm] getName]
-      if {([string match BUF* $master] && $name eq "A") || ([string match ICG* $master] && $name eq "CLK")} {
+      if {([string match BUF* $master] && $name eq "A") || ([string match ICG* $master] && $name eq "CLK")
+          || ([regexp {^(DFF|SDF|DHL|DLL)} $master] && $name eq "CLK")} {
         lappend loads $pin
       }
     }
@@ -66,7 +77,7 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Clone the driver of net for the far half of its buffer and gate loads
+# Clone the driver of net for the far half of its loads
 proc clone_driver {net loads index} {
   global block
   set driver ""
@@ -134,7 +145,7 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
       dict lappend over [[$pin getNet] getName] $pin
     }
   }
-  puts [format "clock_slew_repair: round %d, %d nets with buffer or gate inputs over %.0f ps at SS, worst %.1f ps" \
+  puts [format "clock_slew_repair: round %d, %d nets with buffer, gate or register clock inputs over %.0f ps at SS, worst %.1f ps" \
     $round [dict size $over] $clock_slew_target $worst]
   if {[dict size $over] == 0} {
     break
@@ -158,8 +169,10 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
       }
     }
     if {$driver eq ""} {
-      error "clock_slew_repair: $net_name has no driver"
+      puts "clock_slew_repair: $net_name left as it is (driven by a port)"
+      continue
     }
+    set driver_master [[$driver getMaster] getName]
     lassign [inst_centre $driver] driver_x driver_y
     # loads more than 40 um from the driver, and their centroid
     set far {}
@@ -186,22 +199,14 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
           $new_net setSigType CLOCK
         }
       }
-    } elseif {[[$driver getMaster] getName] ne $clock_slew_strong} {
+    } elseif {[string match BUF* $driver_master] && $driver_master ne $clock_slew_strong} {
       # many loads near the driver: a stronger driver
       lappend odb_edits [list swap $driver]
+    } elseif {$driver_master eq $clock_slew_strong && [llength $loads] > 3} {
+      lappend odb_edits [list clone $net $loads]
     } else {
-      set buffer_loads {}
-      foreach pin $loads {
-        set master [[[$pin getInst] getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-          lappend buffer_loads $pin
-        }
-      }
-      if {[llength $buffer_loads] > 3 && [llength $buffer_loads] == [llength $loads]} {
-        lappend odb_edits [list clone $net $buffer_loads]
-      } else {
-        puts "clock_slew_repair: $net_name left as it is ([llength $loads] loads, driver [[$driver getMaster] getName])"
-      }
+      # a gate's output, or a strong driver with three loads or fewer
+      puts "clock_slew_repair: $net_name left as it is ([llength $loads] loads, driver $driver_master)"
     }
   }
   foreach edit $odb_edits {
@@ -219,3 +224,4 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
   detailed_placement
 }
 puts "clock_slew_repair: $clock_slew_buffers buffers added on long wires, $clock_slew_swaps drivers made $clock_slew_strong, $clock_slew_clones cloned"
+set_wire_rc -clock -layer M5

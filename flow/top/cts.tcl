@@ -5,6 +5,9 @@ set lane_views $::env(BUILD_ROOT)/lane/views_routed
 read_db $build/place/equ_top.odb
 source $::env(REPO_ROOT)/flow/common/backend.tcl
 source $::env(REPO_ROOT)/flow/common/checks.tcl
+# The clk_dsp inputs' hold budgets, 15 ps tighter in the flow's repairs
+# (flow/top/lane_derate.tcl)
+set ::flow_input_hold_margin 15
 read_corners {slow fast} [list $lane_views/equ_lane_CORNER.lib]
 set block [ord::get_db_block]
 

@@ -1,10 +1,29 @@
 # Top ECO on the routed database
+#
+# ECO_ROUND 1 repairs the routed database (route/equ_top.odb); round 2, run
+# by flow/top/eco.sh on the first round's result, repairs only if that
+# result misses at zero margin on its extracted wires: the first round's
+# reroute of neighbouring nets moved the hold of untouched paths by up to
+# 9 ps in the fifth routed top, which left one scan path 0.7 ps short.
 
 set build $::env(BUILD_ROOT)/top
 set lane_views $::env(BUILD_ROOT)/lane/views_routed
-read_db $build/route/equ_top.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set eco_input $build/route/equ_top.odb
+  set eco_spef $build/route/equ_top_eco_in.spef
+  set eco_tag eco
+} else {
+  set eco_input $build/route/equ_top_eco.odb
+  set eco_spef $build/route/equ_top_eco${eco_round}_in.spef
+  set eco_tag eco$eco_round
+}
+read_db $eco_input
 source $::env(REPO_ROOT)/flow/common/backend.tcl
 source $::env(REPO_ROOT)/flow/common/checks.tcl
+# The clk_dsp inputs' hold budgets, 15 ps tighter in the flow's repairs
+# (flow/top/lane_derate.tcl)
+set ::flow_input_hold_margin 15
 read_corners {slow fast} [list $lane_views/equ_lane_CORNER.lib]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -16,9 +35,37 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Read the routed wires, extracted in a session of their own
-read_spef -corner slow $build/route/equ_top_eco_in.spef
-read_spef -corner fast $build/route/equ_top_eco_in.spef
-report_corners "eco before" $build/route/timing_eco_before.txt
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+report_corners "$eco_tag before" $build/route/timing_${eco_tag}_before.txt
+
+# A later round repairs only a miss at zero margin in the 800G or the 400G
+# mode, with scan_en released as in the repairs below
+proc eco_worst {mode} {
+  global eco_round
+  unset_case_analysis [get_ports scan_en]
+  set worst_setup [sta::worst_slack -corner slow -max]
+  set worst_hold [sta::worst_slack -corner fast -min]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: round %d finds setup %.1f ps at SS and hold %.1f ps at FF in %s" $eco_round $worst_setup $worst_hold $mode]
+  return [expr {min($worst_setup, $worst_hold)}]
+}
+if {$eco_round > 1} {
+  set worst_800 [eco_worst func800]
+  read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func400.sdc
+  source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+  set worst_400 [eco_worst func400]
+  if {$worst_800 >= 0.0 && $worst_400 >= 0.0} {
+    puts "eco: round $eco_round not needed, database kept"
+    finish_checks eco
+    exit 0
+  }
+  # back to the 800G constraints for the repairs (the 400G ones add to
+  # them, so the file is read into a fresh session of the constraints)
+  sta::remove_constraints
+  read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
+  source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+}
 
 # Remember every cell's master and place
 set before [dict create]
@@ -34,9 +81,9 @@ set rejoined [balance_north eco BUFx4_ASAP7_75t_L {}]
 
 # Apply the edits of a functional or metal-only ECO, if one is named
 #
-# ECO_EDITS names a Tcl file of netlist edits (eco/), sourced here so that
-# the repairs below and the reroute cover its cells too.
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+# ECO_EDITS names a Tcl file of netlist edits (eco/), sourced in the first
+# round so that the repairs below and the reroute cover its cells too.
+if {$eco_round == 1 && [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   puts "eco: edits from $::env(ECO_EDITS)"
   source $::env(ECO_EDITS)
 }
@@ -49,6 +96,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold in the 400G mode too, whose ports count from other registers
+# (flow/top/route.tcl)
+read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func400.sdc
+source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
@@ -133,14 +188,14 @@ global_route -end_incremental
 # If the router still stops on a net that it kept, every wire is destroyed
 # and the whole block is routed again on the same guides.
 set_thread_count 12
-if {[catch {detailed_route -output_drc $build/route/eco_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1} message]} {
   puts "eco: detailed route stopped ($message), routing every net again"
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build/route/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -155,16 +210,16 @@ set drc_markers [drt::detailed_route_num_drvs]
 if {$drc_markers == 0} {
   puts "check: detailed route markers after the ECO passed (0 markers)"
 } else {
-  puts "eco: $drc_markers detailed route markers left, listed in $build/route/eco_drc.rpt"
+  puts "eco: $drc_markers detailed route markers left, listed in $build/route/${eco_tag}_drc.rpt"
 }
 check_result "all nets routed after the ECO" [design_is_routed -verbose] ""
-check_antennas -report_file $build/route/antennas_eco.txt
+check_antennas -report_file $build/route/antennas_${eco_tag}.txt
 check_supplies {VDD VDDS VSS}
 write_db $build/route/equ_top_eco.odb
 puts "eco: wrote $build/route/equ_top_eco.odb"
 
 # Report the timing on the repair's own estimate of the new wires; the
 # final stage extracts them
-report_corners "eco after" $build/route/timing_eco_after.txt
-report_cells $build/route/stats_eco.txt
+report_corners "$eco_tag after" $build/route/timing_${eco_tag}_after.txt
+report_cells $build/route/stats_${eco_tag}.txt
 finish_checks eco

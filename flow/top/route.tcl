@@ -5,6 +5,9 @@ set lane_views $::env(BUILD_ROOT)/lane/views_routed
 read_db $build/cts/equ_top.odb
 source $::env(REPO_ROOT)/flow/common/backend.tcl
 source $::env(REPO_ROOT)/flow/common/checks.tcl
+# The clk_dsp inputs' hold budgets, 15 ps tighter in the flow's repairs
+# (flow/top/lane_derate.tcl)
+set ::flow_input_hold_margin 15
 read_corners {slow fast} [list $lane_views/equ_lane_CORNER.lib]
 set block [ord::get_db_block]
 
@@ -38,6 +41,20 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair hold in the 400G mode as well
+#
+# The ports' budgets count from the mean arrival at the port registers of
+# the mode, which is another set of registers in the 400G mode (lanes 4 to 7
+# stopped). Flat timing of the fifth routed top missed by 0.8 ps in that
+# mode on scan_in[1] into u_pool/model_beats[72], a path that the 800G
+# repair had not seen short. The 400G constraints add to the 800G ones
+# (case analysis on the stopped lanes' gates and the closed clamps).
+read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func400.sdc
+source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
