@@ -198,3 +198,21 @@ ir-maps: ir-total-reseed
 	  $(IR_PYTHON) scripts/ir_map.py $(BUILD)/signoff/equ_top/ir/$$net.voltage.csv $(IR_MAPS)/equ_top_$$net.png \
 	    --odb $(TOP_FINAL)/equ_top.odb --scale-json $(IR_MAPS)/ir_total_reseed.json --full-scale 2.0 --title equ_top \
 	    --source "the top's sign-off run" || exit 1; done)
+
+# Floorplan pictures of both final layouts (scripts/floorplan_picture.py),
+# for the README and runs/
+empty :=
+space := $(empty) $(empty)
+comma := ,
+PICTURES := $(BUILD)/pictures
+PICTURE_LEFS := $(subst $(space),$(comma),$(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef))
+
+.PHONY: pictures
+pictures: lane-final top-final
+	mkdir -p $(PICTURES)
+	klayout -zz -r scripts/floorplan_picture.py -rd design=$(LANE_FINAL)/equ_lane.def -rd lefs=$(PICTURE_LEFS) \
+	  -rd out=$(PICTURES)/equ_lane.png
+	klayout -zz -r scripts/floorplan_picture.py -rd design=$(TOP_FINAL)/equ_top.def \
+	  -rd lefs=$(PICTURE_LEFS),$(LANE_ROUTED_VIEWS)/equ_lane.lef -rd block=equ_lane -rd block_def=$(LANE_FINAL)/equ_lane.def \
+	  -rd out=$(PICTURES)/equ_top.png

@@ -39,6 +39,20 @@ read_spef -corner slow $eco_spef
 read_spef -corner fast $eco_spef
 report_corners "$eco_tag before" $build/route/timing_${eco_tag}_before.txt
 
+# Constraints of a mode, with the flow's margins
+#
+# The 400G constraints add case analysis on the stopped lanes' gates and the
+# closed clamps to the 800G ones; going back to the 800G mode takes those
+# off before the 800G file is read again.
+proc eco_mode {mode} {
+  if {$mode eq "func800"} {
+    unset_case_analysis [get_pins {u_cg4/u_icg/ENA u_cg5/u_icg/ENA u_cg6/u_icg/ENA u_cg7/u_icg/ENA}]
+    unset_case_analysis [get_pins {u_clamp4/*/B u_clamp5/*/B u_clamp6/*/B u_clamp7/*/B}]
+  }
+  read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_${mode}.sdc
+  source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+}
+
 # A later round repairs only a miss at zero margin in the 800G or the 400G
 # mode, with scan_en released as in the repairs below
 proc eco_worst {mode} {
@@ -52,19 +66,14 @@ proc eco_worst {mode} {
 }
 if {$eco_round > 1} {
   set worst_800 [eco_worst func800]
-  read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func400.sdc
-  source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+  eco_mode func400
   set worst_400 [eco_worst func400]
   if {$worst_800 >= 0.0 && $worst_400 >= 0.0} {
     puts "eco: round $eco_round not needed, database kept"
     finish_checks eco
     exit 0
   }
-  # back to the 800G constraints for the repairs (the 400G ones add to
-  # them, so the file is read into a fresh session of the constraints)
-  sta::remove_constraints
-  read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
-  source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+  eco_mode func800
 }
 
 # Remember every cell's master and place
@@ -100,12 +109,12 @@ repair_timing -hold -hold_margin 8 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold in the 400G mode too, whose ports count from other registers
-# (flow/top/route.tcl)
-read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func400.sdc
-source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
+# (flow/top/route.tcl), then back to the 800G mode
+eco_mode func400
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -verbose
 set_case_analysis 0 [get_ports scan_en]
+eco_mode func800
 
 # Legalize the new and resized cells only
 set locked {}
