@@ -315,3 +315,36 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - electrical report clean; one scan hold path 0.7 ps short after the
        ECO's reroute (``top_backend.rst``); the whole sign-off judges this
        layout
+   * - ``c0fab04``
+     - top tree stage, sixth pass (from the fourth placement)
+     - +10.4 / 0
+     - +14.7
+     - n/a
+     - n/a
+     - 42,076
+     - 5,817.1
+     - clock slew repair on the extracted wires' RC (36.7 ohm, 0.186 fF per
+       um) and register clock pins: 16 nets over 70 ps at SS, none after
+       five rounds; 3,987 hold buffers
+   * - ``c0fab04``
+     - top global route, sixth pass, repaired
+     - -17.5 / -17.5
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,304 hold buffers with the inputs' hold margins (493 without); one
+       recovery check into a north copy short after legalization, which the
+       ECO repaired
+   * - ``c0fab04``
+     - top detailed route, ECO (one round; the second found nothing to
+       repair) and final (extracted)
+     - +14.4 / 0
+     - +7.4
+     - n/a
+     - 0 after the route, 0 after the ECO
+     - 43,720
+     - 5,963.1
+     - the ECO's reroute moved hold by 1.0 ps; the whole sign-off judges this
+       layout

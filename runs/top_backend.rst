@@ -1,6 +1,109 @@
 Top back end: clock tree, routing and final database
 ====================================================
 
+Sixth pass
+----------
+
+The top was taken from the same placement (unchanged since the fourth pass)
+through the tree, routes, ECO and final stages again with the changes of
+``8f4aa0b`` and ``c0fab04``:
+
+- the clock slew repair estimates the tree's wires with the extracted
+  figures of the fifth top (36.7 ohm and 0.186 fF per um, the medians over
+  its 96 clock nets over 30 um, where the platform's M5 estimate has 19.3
+  ohm), at a target of 70 ps at SS, and repairs register clock pins too;
+- the lanes' clock pins carry a hold uncertainty of 14 ps in the repairs
+  (the SDC's 8 ps plus 6 ps for the views' input hold), and the clk_dsp
+  inputs' hold budgets are 15 ps tighter there (the ports' reference of flat
+  timing came 14.6 ps before the top's at FF);
+- the route stage and the ECO repair hold in the 400G mode as well;
+- a second ECO round extracts the first round's result and repairs again
+  only if it misses at zero margin (with the flow's margins) in either mode.
+
+Figures are the flow's own, setup at SS and hold at FF in ``func800``; the
+tree, route and ECO rows include the flow's margins, the final row (the
+sign-off's constraints, ``func800`` and ``func400`` alike) does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Overflow or markers
+     - Run time
+   * - Placement (the fourth pass's)
+     - 37,530
+     - +1.7 / 0
+     - n/a
+     - n/a
+     - not rerun
+   * - Tree built and balanced, before repair
+     - n/a
+     - -31.0 / -3,020
+     - -63.2 / -8,530
+     - n/a
+     - n/a
+   * - Tree stage, after repair (3,987 hold buffers)
+     - 42,076
+     - +10.4 / 0
+     - +14.7 / 0
+     - n/a
+     - 16 min
+   * - Global route
+     - n/a
+     - -154.5 / -44,644
+     - -31.8 / -3,844
+     - overflow 0
+     - n/a
+   * - Global route, after repair (253 repair and 1,304 hold buffers; none
+       more in the 400G mode)
+     - n/a
+     - -17.5 / -17.5 (one recovery check into a north copy, after the
+       legalization)
+     - +10.0 / 0
+     - overflow 0
+     - 22 min
+   * - Detailed route (12 threads)
+     - 43,656
+     - n/a
+     - n/a
+     - 0 markers
+     - 47 min
+   * - ECO on the extracted wires (4 north delay buffers, 55 hold buffers,
+       97 cells changed, 1,070 nets rerouted)
+     - 43,720
+     - -6.6 before, +14.4 after
+     - +3.5 before, +8.4 after (repair's estimate)
+     - 0 markers
+     - 42 min
+   * - ECO, second round (extracted): not needed
+     - 43,720
+     - +14.4
+     - +7.4
+     - n/a
+     - in the ECO's time
+   * - Final, extracted (func800 and func400)
+     - 43,720
+     - +14.4 / 0
+     - +7.4 / 0
+     - n/a
+     - 4 min
+
+What it shows
+~~~~~~~~~~~~~
+
+- The slew repair on the extracted-like wire RC found 16 nets over 70 ps
+  at SS in its first round (worst 234.4 ps, where the fifth pass's estimate
+  had read its nets under 60) and left none after five rounds (worst 68.9
+  ps): 14 buffers on long wires, 11 drivers made BUFx24 and 9 clones.
+- The hold margins on the inputs cost 811 more hold buffers at global route
+  (1,304 against 493), nearly all on the lanes' bin inputs; the tree stage's
+  count hardly moved (3,987 against 3,960).
+- The ECO's reroute moved the worst hold by 1.0 ps (8.4 on the repair's
+  estimate, 7.4 extracted), and the second round found nothing to repair.
+
 Fifth pass
 ----------
 

@@ -1,6 +1,68 @@
 Top sign-off
 ============
 
+Sixth routed top
+----------------
+
+The whole run with ``--record``, ``signoff run signoff/equ_top.toml -j 12
+--record``, on the sixth routed top (layout of ``c0fab04``,
+``top_backend.rst``) and the lane's routed views, with the flow's own flat
+timing and clock slew checks, the scan shift and the four-state reset
+simulations beside it, ended after 1 h 9 min (peak resident memory 17.0 GB)
+with SIGNOFF PASS. The tool's own lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    8 of 8 items passed, 190 s
+   PASS  bench        16 of 16 items passed, 499 s
+   PASS  coverage     3 of 3 items passed, 724 s
+   PASS  gatesim      24 of 24 items passed, 741 s
+   PASS  mutants      2 of 2 items passed, 883 s
+   PASS  rtl          7 of 7 items passed, 1002 s
+   PASS  power        4 of 4 items passed, 1213 s
+   PASS  lvs          7 of 7 items passed, 1461 s
+   PASS  grid         9 of 9 items passed, 1580 s
+   PASS  placement    4 of 4 items passed, 1650 s
+   PASS  macros       7 of 7 items passed, 1724 s
+   PASS  parasitics   3 of 3 items passed, 1824 s
+   PASS  electrical   19 of 19 items passed, 1824 s
+   PASS  corners      14 of 14 items passed, 1826 s
+   PASS  slack        63 of 63 items passed, 1826 s
+   PASS  ir           3 of 3 items passed, 2804 s
+   PASS  exceptions   3 of 3 items passed, 3122 s
+   PASS  clocks       24 of 24 items passed, 3122 s
+   PASS  constrained  26 of 26 items passed, 3122 s
+   PASS  sdc          30 of 30 items passed, 3125 s
+   PASS  routing      6 of 6 items passed, 3733 s
+   PASS  drc          3 of 3 items passed, 4108 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS equ_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures from its report (``build/signoff/equ_top/report.json``):
+
+- ``slack``: setup +14.4 ps at SS, hold +7.4 ps at FF, 63 of 63 items; the
+  scan path that the fifth layout left 0.7 ps short passes.
+- ``clocks``: the worst register clock pin is
+  ``u_pm_hs/u_code_sync/out[0]`` at 50.2 ps at TT (at most 60; 67.6 ps on
+  the fifth layout); port skew 39.6 ps at SS at most (limit 50).
+- ``electrical``: worst slew 308 ps at SS on ``u_seq/_1149_/B`` (limit 320),
+  worst load 18.0 fF (limit 23.0).
+- ``ir`` (estimate): VDD 0.69% (4.85 mV), VDDS 0.43% (3.03 mV), VSS 1.18%
+  (8.23 mV), each at most 1.6%.
+- ``power`` (estimate): 356 mW on the workload at TT, the lanes included.
+- ``drc``: 258 rules run on the whole GDS, no marker.
+
 Fifth routed top
 ----------------
 
