@@ -83,16 +83,16 @@ insertion delay when you balance the chip's tree:
      - TT
      - FF
    * - ``clk_dsp``, ports' reference
-     - 576.1 ps
-     - 438.9 ps
-     - 361.0 ps
+     - 571.0 ps
+     - 432.3 ps
+     - 353.8 ps
    * - ``clk_pm``, ports' reference
-     - 54.7 ps
-     - 41.0 ps
-     - 33.4 ps
+     - 54.0 ps
+     - 40.5 ps
+     - 32.9 ps
 
-These are the mean arrivals of the fifth routed top (layout of commit
-``0f6def7``) in the flow's extraction, with the lanes' timing views
+These are the mean arrivals of the sixth routed top (layout of commit
+``c0fab04``) in the flow's extraction, with the lanes' timing views
 (``scripts/port_reference.tcl``). At the tree stage the lanes' registers lay
 within 12 ps of the ``clk_dsp`` reference at SS.
 
@@ -213,17 +213,15 @@ views as plain pins, without ``pg_pin`` groups.
 Known limitations and open items
 --------------------------------
 
-The block is not signed off. Its state, with the run of each figure, is in
-the README. The open items that matter to you:
+Both levels pass the sign-off command (the lane at ``7a33f75``, the top's
+sixth layout at ``c0fab04``); release 1.0 has not been made. Its state, with
+the run of each figure, is in the README. The open items that matter to you:
 
-- Hold: one scan path at the top, from ``u_link0`` to the SI pin of
-  ``u_decode/staged[22]``, is 0.7 ps short at FF in every mode (the
-  sign-off's ``slack``); flat timing of the whole hierarchy also misses hold
-  at FF by up to 5.1 ps on 14 bin inputs of lane 4 in func800.
-- Two register clock pins of ``u_pm_hs/u_code_sync`` see 67.6 ps of clock
-  slew at TT, over the 60 ps limit, and 8 tree buffer inputs at SS (26 at TT,
-  71 at FF) are over the project's own clock slew limits; every lane clock
-  pin and gate pin is within its limit.
+- Clock slew: 6 buffer inputs of the top's clock tree at SS (13 pins at TT,
+  18 at FF, two of them register clock pins) are over the project's own clock slew limits (worst 106.3 ps against
+  86.6 ps at SS), on long wires; the sign-off's clock pin limit (60 ps at
+  TT) is met everywhere, and every lane clock pin is within the edge that
+  its timing view assumes.
 - Static IR at 1.25 times the re-seed's peak, from a power run over the
   re-seed itself, is 1.29%, 1.33% and 1.73% on VDD, VDDS and VSS, within 3%
   (estimates on the SRAM's abstract model).

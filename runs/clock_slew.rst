@@ -49,6 +49,41 @@ on every run:
 A ``set_max_transition`` on a clock in a mode's SDC would lower the limit at
 every pin of that clock's tree. The SDCs set none.
 
+Sixth run
+---------
+
+``make clock-slew`` on the sign-off's netlist and parasitics of the sixth
+routed top (layout of ``c0fab04``); ``SLEW_FROM=flow`` gave the same
+figures. Every lane clock pin and every gate pin passes, and every register
+clock pin but two at FF; 6 pins at SS, 13 at TT and 18 at FF are over, the
+same in every mode (36, 87 and 148 on the fourth layout, 8, 26 and 71 on the fifth):
+
+.. code-block:: text
+
+   check_clock_slew: func800 slow, 7128 pins, worst clkbuf_leaf_231_clk_dsp_regs/A 106.3 ps against 86.6 ps, 6 violations
+   check_clock_slew: func800 typical, 7128 pins, worst clkbuf_leaf_231_clk_dsp_regs/A 99.8 ps against 60.0 ps, 13 violations
+   check_clock_slew: func800 fast, 7128 pins, worst clkbuf_leaf_231_clk_dsp_regs/A 99.5 ps against 46.6 ps, 18 violations
+
+The pins over at SS sit on two nets:
+
+- ``clknet_5_23_0_clk_dsp_regs``: a BUFx12 at (355.6, 33.8) um drives 13
+  leaf buffers, five of them 34 to 43 um east (``clkbuf_leaf_231`` to
+  ``234`` and ``256``, 104.0 to 106.3 ps). The tree stage's repair, on its
+  estimate of 36.7 ohm per um, had read the net under 70 ps.
+- ``clknet_1_1_1_clk_dsp``: a BUFx12 at (400.1, 37.3) um drives a BUFx16f
+  7.5 um away and ``u_cg4/clkdly_lane4_0``, the first delay buffer of lane
+  4's balance, 66.5 um west (100.0 ps). The lane balance adds its delay
+  buffers after the slew repair, so the repair never judged this net.
+
+At TT and FF the same pins and seven more on the levels above (down to
+51.2 ps at FF against 46.6 ps, and the two ``u_pm_hs/u_code_sync`` register
+pins at 47.4 ps) are over. These slews are set by the wires, so they hardly
+fall from SS (106.3 ps) to FF (99.5 ps), while the limit, scaled by the
+tree buffer's own transition, falls from 86.6 to 46.6 ps: FF binds, and
+the repair judges SS only. The next attempt: judge SS and FF, run the repair
+again after the lane and root balance, and repair once more on the
+extracted wires in the ECO stage, where the last of these nets can be seen.
+
 Fifth routed top
 ----------------
 

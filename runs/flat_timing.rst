@@ -1,6 +1,55 @@
 Flat timing of the whole hierarchy
 ==================================
 
+Sixth run
+---------
+
+``make flat-timing`` (the sign-off's netlist and parasitics of the sixth
+routed top, layout of ``c0fab04``, and the lane's of ``7a33f75``), one corner
+a session; ``make flat-timing FLAT_FROM=flow`` on the flow's final files gave
+the same figures to 0.1 ps. All six runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func800
+     - +8.3 / +29.4
+     - +245.0 / +4.7
+   * - func400
+     - +8.3 / +31.8
+     - +247.4 / +5.0
+   * - shift
+     - +667.0 / +31.8
+     - +827.6 / +7.4
+
+The fifth run's misses were traced to two causes, and the top's repairs
+(tree, global route, ECO) now carry a margin for each
+(``flow/top/lane_derate.tcl``):
+
+- The ports' reference. The SDC counts every port budget from the register
+  nearest the mean clock arrival of the layout's registers. The top alone
+  sees only its own registers (339.1 ps at FF in the fifth layout); flat
+  timing sees the lanes' registers too, which are most of them, and took a
+  lane 1 register at 324.5 ps. The tree balances the two means at SS, and at
+  FF they came 14.6 ps apart, so that every input path had 14.6 ps less hold
+  in flat timing than at the top. The flow's repairs now read the clk_dsp
+  inputs' hold budgets 15 ps tighter (``::flow_input_hold_margin`` in the
+  SDC, unset, so 0, at sign-off). This took the func800 miss on
+  ``bin_first[4]`` (-5.1 ps) and the func400 miss on ``scan_in[1]`` into
+  ``u_pool/model_beats[72]`` (-0.8 ps), whose 400G reference is another
+  register again; the route stage and the ECO now repair hold in the 400G
+  mode as well.
+- The lane's views. They time the lanes' input hold 4.1 ps better than flat
+  timing on that bin input; the lanes' clock pins carry 6 ps more hold
+  uncertainty in the repairs.
+
+The shift miss of the fifth run (-0.7 ps) was the ECO's reroute of a
+neighbouring net; the sixth layout's ECO moved hold by 1.0 ps only, and its
+second round, which would have repaired a miss at zero margin, found none.
+
 Fifth run
 ---------
 

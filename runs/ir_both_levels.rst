@@ -89,6 +89,29 @@ the window run's VDD voltage file cut short at line 1,000
 ``FAIL build/signoff/equ_lane_reseed/ir/VDD.voltage.csv line 1000 cannot be
 read``.
 
+Sixth routed top (layout of ``c0fab04``)
+----------------------------------------
+
+``make ir-maps`` (which runs ``make ir-total-reseed``: the lane's power and
+IR over its first re-seed again, then the sum) on the top's whole run of the
+sixth layout (``top_signoff.rst``) and the lane's sign-off at ``7a33f75``:
+
+.. code-block:: text
+
+   rail   worst lane top at pins    lane     sum top cells   scaled  percent  limit
+   VDD    u_lane0           2.82    3.52    6.34      4.85     8.13    1.29%   3.0%
+   VDDS   u_lane5           3.03    3.52    6.55         -     8.40    1.33%   3.0%
+   VSS    u_lane6           4.02    2.55    6.57      8.23    10.88    1.73%   3.0%
+   ir_total: PASS VDD 1.290% of 0.63 V (at most 3.0), 8.13 mV at u_lane0 and u_ingress/hold8855 (30.64, 275.40)
+   ir_total: PASS VDDS 1.334% of 0.63 V (at most 3.0), 8.40 mV at u_lane5 and u_ingress/hold8855 (30.64, 275.40)
+   ir_total: PASS VSS 1.726% of 0.63 V (at most 3.0), 10.88 mV at u_pool/_32500_ (331.80, 36.99) (top only)
+   ir_total: PASS
+
+The lane's window run gave the same drops as before (its layout is
+unchanged). The committed maps (``ir_top_vdd.png``, ``ir_top_vdds.png``,
+``ir_top_vss.png``, ``ir_lane_vdd_reseed.png``, ``ir_lane_vss_reseed.png``)
+are from this run.
+
 Fifth routed top (layout of ``0f6def7``)
 ----------------------------------------
 

@@ -26,6 +26,20 @@ summary, model beat, re-seed and tap exactly.
 Runs
 ----
 
+``make x400g`` on the sixth routed top (the final netlist of ``c0fab04``)
+and the lane's final netlist gave the same figures again, in 1,433 s:
+
+.. code-block:: text
+
+   x400g: 1939 register samples of 27780 always-on registers, 1939 output samples
+   x400g_check: lane 0: 14 blocks, 3 periods, 3 summaries, 3 models, 3 re-seeds (0 skipped), 3 blends (2 with VDDS off), 896 taps checked (192 blended), 0 bins discarded, 0 taps cut by isolation
+   x400g_check: lane 4: 2 blocks, 0 periods, 0 summaries, 0 models, 0 re-seeds (0 skipped), 0 blends (0 with VDDS off), 125 taps checked (0 blended), 0 bins discarded, 5 taps cut by isolation
+   PASS x400g_check: every tap, summary and model equals the reference model
+   PASS x400g: 400G final netlists, 1940 cycles, 1433 s
+
+The bad input (one clamp gate bypassed, ``make x400g-case``) was not run
+again on this netlist; it failed as it should on the fourth.
+
 ``make x400g`` on the fourth routed top (the final netlist of ``a6c4fb6``,
 with the ICGx5 lane clock gates) and the lane's final netlist gave the same
 figures as the first run below, in 1,681 s:
