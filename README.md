@@ -19,7 +19,10 @@ project's own checks pass but one: the slew at 6 buffer inputs of the top's
 clock tree at SS (13 at TT, 18 at FF) is over the project's own limit, on
 long wires that the tree's slew repair estimated too short (below).
 `make signoff` has not been run from a clean checkout in one piece, and
-release 1.0 has not been made. doc/integration.rst tells a chip team how
+release 1.0 has not been made. The lane's own picture is
+`runs/lane_floorplan.png`; `runs/top_final.png` and `runs/lane_final.png`
+draw every layer (the top's from the sixth layout; the lane's draws its pin
+names as black marks). doc/integration.rst tells a chip team how
 to place, supply, clock and test the block, and which hand-off views `make
 handoff` builds.
 
