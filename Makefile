@@ -58,14 +58,24 @@ TIMES = $(abspath $(BUILD))/stage_times.txt
 timed = start=$$(date +%s); status=0; { $(2); } || status=$$?; \
   echo "$$(date -u +%Y-%m-%dT%H:%M:%SZ) $(1) $$(( $$(date +%s) - start )) s" >> $(TIMES); exit $$status
 
-signoff: signoff-lane signoff-top
-	$(MAKE) -k post
+#
+# The checks on the final netlists run beside the sign-off runs (make -j);
+# the checks on the sign-off's results (flat timing, clock slew, IR) follow
+# them. SIGNOFF_FLAGS passes flags such as --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+POST_NETLIST := scan-sim reset-x x400g vt-util
+POST_SIGNOFF := flat-timing clock-slew ir-total-reseed ir-maps
+
+signoff:
+	status=0; $(MAKE) -k signoff-lane signoff-top $(POST_NETLIST) || status=1; \
+	$(MAKE) -k $(POST_SIGNOFF) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed (see above)"; fi; exit $$status
 
 signoff-lane: lane-final
-	$(call timed,signoff-lane,signoff run signoff/equ_lane.toml -j $(JOBS))
+	$(call timed,signoff-lane,signoff run signoff/equ_lane.toml -j $(JOBS) $(SIGNOFF_FLAGS))
 
 signoff-top: top-final signoff-lane
-	$(call timed,signoff-top,signoff run signoff/equ_top.toml -j $(JOBS))
+	$(call timed,signoff-top,signoff run signoff/equ_top.toml -j $(JOBS) $(SIGNOFF_FLAGS))
 
 clean:
 	rm -rf $(BUILD)/*
@@ -94,7 +104,7 @@ LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shel
 
 .PHONY: post scan-chains scan-sim reset-x x400g x400g-case flat-timing vt-util ir-total ir-total-reseed ir-total-cases ir-maps clock-slew
 
-post: scan-sim reset-x x400g flat-timing vt-util ir-total-reseed ir-maps clock-slew
+post: $(POST_NETLIST) $(POST_SIGNOFF)
 
 scan-chains: lane-place
 	mkdir -p $(POST)
@@ -126,13 +136,17 @@ FLAT_INPUTS_flow = TOP_NETLIST=$(TOP_FINAL)/equ_top.v TOP_SPEF=$(TOP_FINAL)/equ_
   LANE_NETLIST=$(LANE_FINAL)/equ_lane.v LANE_SPEF=$(LANE_FINAL)/equ_lane.spef
 FLAT_INPUTS_signoff =
 
+# The three modes run side by side, each mode's two corners in turn.
 flat-timing:
 	mkdir -p $(POST)/flat_$(FLAT_FROM)
-	$(call timed,flat-timing,failed=0; for mode in func800 func400 shift; do for corner in slow fast; do \
-	  log=$(POST)/flat_$(FLAT_FROM)/$${mode}_$${corner}.log; \
+	$(call timed,flat-timing,for mode in func800 func400 shift; do ( for corner in slow fast; do \
+	  log=$(POST)/flat_$(FLAT_FROM)/$${mode}_$${corner}.log; rm -f $$log.status; \
 	  $(FLAT_INPUTS_$(FLAT_FROM)) FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD)) MODE=$$mode CORNER=$$corner \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
-	  grep "^flat_timing" $$log || tail -5 $$log; done; done; \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; echo $$? > $$log.status; done ) & done; wait; \
+	failed=0; for mode in func800 func400 shift; do for corner in slow fast; do \
+	  log=$(POST)/flat_$(FLAT_FROM)/$${mode}_$${corner}.log; \
+	  grep "^flat_timing" $$log || tail -5 $$log; \
+	  [ "$$(cat $$log.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); done; done; \
 	echo "flat timing: $$failed of 6 runs failed"; [ $$failed -eq 0 ])
 
 # Clock slew at every pin of the top's trees, each mode and corner, on the
