@@ -210,6 +210,13 @@ func800 at SS, where the clamp enable's path is the earliest). Take output
 hold from the flat figures in ``MANIFEST.txt``. The supply pins appear in the
 views as plain pins, without ``pg_pin`` groups.
 
+The views carry no OCV derate, so their input setup and hold margins are
+optimistic by up to a tenth of the clock's arrival: on the sixth layout,
+``ctl_data[15]`` reads 114.5 ps of setup slack from the view against
+71.3 ps in flat timing, in func400 at SS (``make handoff``'s port
+comparison). Take input budgets from the flat port figures that ``make
+handoff`` writes to ``check/flat_MODE_CORNER.txt``.
+
 Known limitations and open items
 --------------------------------
 
@@ -230,4 +237,5 @@ the run of each figure, is in the README. The open items that matter to you:
 - The UPF gives both domains, their supply states and the clamps as existing
   isolation cells, but OpenROAD's ``read_upf`` accepts only its domain and
   isolation commands, and no tool of this flow checks it against the layout.
-- The Liberty views are optimistic for output hold, as said above.
+- The Liberty views are optimistic for output hold, and for input setup and
+  hold by up to a tenth of the clock's arrival, as said above.

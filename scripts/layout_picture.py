@@ -19,10 +19,27 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.zoom_fit()
+
+# frame the die area of the DEF, so that pin shapes and their text outside
+# it (drawn as dark marks beside a lane's edges) stay out of the picture
+import re
+units = None
+die = None
+with open(design) as handle:
+    for line in handle:
+        found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+        if found:
+            units = float(found.group(1))
+        found = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if found:
+            die = [int(value) for value in found.groups()]
+            break
+if units is None or die is None:
+    raise SystemExit("layout_picture: no UNITS or two-point DIEAREA in %s" % design)
+box = pya.DBox(die[0] / units, die[1] / units, die[2] / units, die[3] / units)
+view.zoom_box(box)
 
 # save a picture of at most 1,200 pixels on its long side
-box = view.box()
 scale = 1200.0 / max(box.width(), box.height())
 width = int(box.width() * scale) + 1
 height = int(box.height() * scale) + 1

@@ -21,8 +21,8 @@ long wires that the tree's slew repair estimated too short (below).
 `make signoff` has not been run from a clean checkout in one piece, and
 release 1.0 has not been made. The lane's own picture is
 `runs/lane_floorplan.png`; `runs/top_final.png` and `runs/lane_final.png`
-draw every layer (the top's from the sixth layout; the lane's draws its pin
-names as black marks). doc/integration.rst tells a chip team how
+draw every layer, framed on the die (the top's from the sixth layout, the
+lane's from its final layout). doc/integration.rst tells a chip team how
 to place, supply, clock and test the block, and which hand-off views `make
 handoff` builds.
 
@@ -150,7 +150,7 @@ time to `build/stage_times.txt`.
 | `make top-final` | The top's clock tree, routing, ECO, final database and GDS on the lane's views. `ECO_EDITS=eco/FILE.tcl` adds a functional or metal-only change to the ECO stage. |
 | `make top-ir-estimate` | A static IR estimate of the top's grid on its placed database, before routing. |
 | `make bench-top`, `make bench-lane` | The bench, its coverage and its mutants at one level. |
-| `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and then `make post`. |
+| `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and the checks of `make post`: those on the final netlists (scan shift, four-state reset, 400G simulation, SLVT share) beside the sign-off runs, those on the sign-off's results (flat timing, clock slew, IR) after them. Run it as `make -j4 signoff JOBS=12` (four targets side by side, twelve jobs a sign-off run); `SIGNOFF_FLAGS=--release` gives the sign-off runs the release bars. |
 | `make post` | The project's own checks on the final netlists and databases, each of which fails the target: scan shift through every chain, the four-state reset simulation, the 400G simulation with lanes 4 to 7 unknown, flat timing of the whole hierarchy in every mode at SS and FF, the SLVT share and utilization, the IR drop of both levels per rail at 1.25 times peak (`make ir-total-reseed`: the lane's own power and IR run over its first re-seed, then the sum) with its maps, and the slew at every pin of the top's clock trees. `make ir-total` gives the earlier upper-bound estimate. |
 | `make pictures` | Floorplan pictures of both final layouts in `build/pictures/` (lanes, SRAMs, cells, clock tree and K, one layer each), as committed in `runs/`. |
 | `make handoff` | The hand-off views in `build/handoff/` (merged GDS, LEF, Liberty of both power modes, netlists, SPEF, SDC, UPF) and their checks; `make handoff-cases` shows each check fail on a bad input. |
