@@ -81,14 +81,17 @@ top-detail: top-route
 # netlist edits (eco/) for a functional or metal-only change. A second round
 # extracts the result and repairs again only where it misses at zero margin.
 ECO_EDITS ?=
+# ECO_CLOCK_SLEW=$(REPO_ROOT)/flow/top/eco_clock_slew.tcl adds the clock slew
+# repair on the extracted wires to both rounds
+ECO_CLOCK_SLEW ?=
 top-eco: top-detail
 	$(STAGE) top-eco $(TOP_BUILD)/route/eco_stamp \
 	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl \
-	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl $(ECO_EDITS) -- \
+	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl $(ECO_EDITS) $(ECO_CLOCK_SLEW) -- \
 	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
-	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl && \
+	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl && \
 	    $(FLOW_ENV) ECO_ROUND=2 $(OPENROAD) -log $(TOP_BUILD)/route/eco2_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
-	    $(FLOW_ENV) ECO_ROUND=2 $(OPENROAD) -log $(TOP_BUILD)/route/eco2.log $(REPO_ROOT)/flow/top/eco.tcl"
+	    $(FLOW_ENV) ECO_ROUND=2 ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) -log $(TOP_BUILD)/route/eco2.log $(REPO_ROOT)/flow/top/eco.tcl"
 
 top-final: top-eco lane-final
 	$(STAGE) top-final $(TOP_FINAL)/stamp \

@@ -49,6 +49,59 @@ on every run:
 A ``set_max_transition`` on a clock in a mode's SDC would lower the limit at
 every pin of that clock's tree. The SDCs set none.
 
+Fourth attempt: repair on the extracted wires in the ECO (scratch run)
+----------------------------------------------------------------------
+
+``flow/top/eco_clock_slew.tcl`` judges every clock input of the trees at SS
+and FF on the extracted wires that the ECO reads, against the limits above
+(tree pins above 98% of theirs, lane pins above theirs), and puts a BUFx12
+in front of the pins over. It runs in both ECO rounds when
+``ECO_CLOCK_SLEW`` names it (``make top-eco
+ECO_CLOCK_SLEW=flow/top/eco_clock_slew.tcl``); it is off by default, so
+that ``make signoff`` rebuilds release 1.0 as it was signed.
+
+It ran once outside the flow's build, on the sixth top's routed database
+and its extraction, with 4 threads for the repairs and 6 for the detailed
+routes (the flow pins 12, so a flow run will not repeat these figures
+exactly), as a copy of the ECO with the repair sourced at the same place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Round 1, slew repair
+     - 26 pin and corner pairs over the bar on 11 nets (5 leaf buffers of
+       ``clknet_5_23_0_clk_dsp_regs``, the four nets from the root to the
+       lane gates' branches, the balance's first delay buffers of lanes 3
+       and 4, three nets on the level above the leaves, two
+       ``u_pm_hs/u_code_sync`` register pins); 10 buffers placed. The
+       eleventh, for the two register pins, was lost: their names hold
+       brackets, which did not survive a list of name patterns (STA-0363,
+       then RSZ-3015 "no loads specified"). The committed script passes
+       the timer's pins instead, and stops if a buffer does not take its
+       loads.
+   * - Round 1, repairs and reroute
+     - setup -6.6 ps at SS before the ECO, -23.8 ps on the repair's
+       estimate after the new buffers, +20.7 ps after 71 Vt swaps; one hold
+       buffer; 91 cells changed, 917 nets rerouted, 0 markers
+   * - Round 2, on the extracted result
+     - setup -15.1 ps at SS, hold -4.6 ps at FF (with the flow's margins),
+       both modes; 12 cells resized and one buffer for setup, 89 hold
+       buffers; 97 cells changed, 1,823 nets rerouted, 0 markers
+   * - Extracted again
+     - setup +6.8 ps at SS, hold +6.0 ps at FF with the flow's margins, in
+       func800 and func400; 43,766 cells (43,720 in the sixth top)
+   * - ``check_clock_slew.tcl``, func800, on that extraction
+     - SS 0 pins over (worst ``u_lane5/clk_dsp`` 66.8 ps against 70.0),
+       TT 0 (44.4 ps against 47.0), FF 2: the two ``u_code_sync`` pins
+       whose buffer was lost (47.4 and 46.8 ps against 46.6)
+
+The round 1 estimate read the new clock wires short (as the tree stage's
+had), and the second round's repair on the extracted wires closed what
+that cost. Not run yet: the whole flow with the repair on, the sign-off of
+its result, and the project's checks on it.
+
 Sixth run
 ---------
 

@@ -53,8 +53,17 @@ proc eco_mode {mode} {
   source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
 }
 
+# The clock slew repair on the extracted wires, if ECO_CLOCK_SLEW names it
+# (flow/top/eco_clock_slew.tcl)
+set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""}]
+set slew_over {}
+if {$eco_clock_slew} {
+  source $::env(ECO_CLOCK_SLEW)
+}
+
 # A later round repairs only a miss at zero margin in the 800G or the 400G
-# mode, with scan_en released as in the repairs below
+# mode, with scan_en released as in the repairs below, or a clock pin over
+# the slew repair's bar
 proc eco_worst {mode} {
   global eco_round
   unset_case_analysis [get_ports scan_en]
@@ -66,9 +75,12 @@ proc eco_worst {mode} {
 }
 if {$eco_round > 1} {
   set worst_800 [eco_worst func800]
+  if {$eco_clock_slew} {
+    set slew_over [eco_slew_over]
+  }
   eco_mode func400
   set worst_400 [eco_worst func400]
-  if {$worst_800 >= 0.0 && $worst_400 >= 0.0} {
+  if {$worst_800 >= 0.0 && $worst_400 >= 0.0 && [dict size $slew_over] == 0} {
     puts "eco: round $eco_round not needed, database kept"
     finish_checks eco
     exit 0
@@ -83,6 +95,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Buffers in front of clock pins over their slew limits, ahead of the
+# north balance and the repairs, which then see the new arrivals
+if {$eco_clock_slew} {
+  if {$eco_round == 1} {
+    set slew_over [eco_slew_over]
+  }
+  eco_slew_repair $slew_over $eco_tag
+}
 
 # Bring the north clamp-enable copies back to the registers' mean
 source $::env(REPO_ROOT)/flow/top/north.tcl
