@@ -213,16 +213,22 @@ views as plain pins, without ``pg_pin`` groups.
 The views carry no OCV derate, so their input setup and hold margins are
 optimistic by up to a tenth of the clock's arrival: on the sixth layout,
 ``ctl_data[15]`` reads 114.5 ps of setup slack from the view against
-71.3 ps in flat timing, in func400 at SS (``make handoff``'s port
+71.3 ps in flat timing, at SS in both modes (``make handoff``'s port
 comparison). Take input budgets from the flat port figures that ``make
 handoff`` writes to ``check/flat_MODE_CORNER.txt``.
 
 Known limitations and open items
 --------------------------------
 
-Both levels pass the sign-off command (the lane at ``7a33f75``, the top's
-sixth layout at ``c0fab04``); release 1.0 has not been made. Its state, with
-the run of each figure, is in the README. The open items that matter to you:
+Release 1.0 is commit ``021e3f2``: ``make -j4 signoff JOBS=12
+SIGNOFF_FLAGS=--release`` from a clean checkout rebuilt both levels to GDS
+and gave SIGNOFF PASS with the release bars at both levels; its layouts are
+byte for byte the lane of ``7a33f75`` and the top's sixth layout
+(``c0fab04``). The design is not signed off, since the project's own clock
+slew check fails (below). The hand-off views of the release are those
+listed above, built by ``make handoff`` from its final databases and
+checked as described. Its state, with the run of each figure, is in the
+README and in ``runs/release_1_0.rst``. The open items that matter to you:
 
 - Clock slew: 6 buffer inputs of the top's clock tree at SS (13 pins at TT,
   18 at FF, two of them register clock pins) are over the project's own clock slew limits (worst 106.3 ps against

@@ -348,3 +348,15 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 5,963.1
      - the ECO's reroute moved hold by 1.0 ps; the whole sign-off judges this
        layout
+   * - ``021e3f2``
+     - release 1.0: ``make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release``
+       from a clean checkout, both levels from the RTL
+     - +14.4 / 0
+     - +7.4
+     - 0
+     - 0
+     - 43,720
+     - 5,963.1
+     - both levels SIGNOFF PASS with ``--release``; final DEFs and netlists
+       byte for byte the lane of ``7a33f75`` and the sixth top; own checks
+       pass but clock slew; 5 h 49 min (``release_1_0.rst``)

@@ -12,14 +12,16 @@ the switched rail VDDS and are clamped while it is off (400G mode).
 
 ![The sixth routed top (layout of commit `c0fab04`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge and the channels; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
 
-Both levels pass the sign-off command: the lane's whole run gives SIGNOFF
-PASS (layout of `7a33f75`), and the top's whole run on its sixth layout
-gives SIGNOFF PASS (layout of `c0fab04`, recorded at `6cddc86`). The
-project's own checks pass but one: the slew at 6 buffer inputs of the top's
-clock tree at SS (13 at TT, 18 at FF) is over the project's own limit, on
-long wires that the tree's slew repair estimated too short (below).
-`make signoff` has not been run from a clean checkout in one piece, and
-release 1.0 has not been made. The lane's own picture is
+Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`). From a clean
+checkout with an empty `build/`, `make -j4 signoff JOBS=12
+SIGNOFF_FLAGS=--release` rebuilt both levels from the RTL to GDS in one
+run of 5 h 49 min and gave SIGNOFF PASS with the release bars at `equ_lane`
+(29 checks) and at `equ_top` (30 checks). The project's own checks pass but
+one: the slew at 6 buffer inputs of the top's clock tree at SS (13 at TT,
+18 at FF) is over the project's own limit, on long wires (below), so the
+design is not signed off. The layouts that the release rebuilt are byte for
+byte the lane of `7a33f75` and the sixth routed top (layout of `c0fab04`),
+so the figures below hold for release 1.0. The lane's own picture is
 `runs/lane_floorplan.png`; `runs/top_final.png` and `runs/lane_final.png`
 draw every layer, framed on the die (the top's from the sixth layout, the
 lane's from its final layout). doc/integration.rst tells a chip team how
@@ -47,7 +49,7 @@ power and IR figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/lane_signoff.rst`, commit `7a33f75` |
+| Lane sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with `--release`, 29 checks (record included); 28 checks at `7a33f75` | `runs/release_1_0.rst`, `021e3f2`; `runs/lane_signoff.rst` |
 | Lane setup at SS / hold at FF (sign-off) | 0 ps | +8.3 ps / +5.6 ps (estimates: SRAM paths) | `runs/lane_signoff.rst` |
 | Lane static IR drop, VDD / VSS | 0.8% | 0.47% / 0.36% (estimate) | `runs/lane_signoff.rst` |
 | Lane power on the workload at TT | none | 42.5 mW, the SRAMs at 3 mW each (estimate) | `runs/lane_signoff.rst` |
@@ -60,7 +62,8 @@ power and IR figures.
 | Top at global route, repaired, setup / hold | 0 ps | -17.5 ps (one recovery check into a north copy, after legalization; the ECO repaired it) / +10.0 ps, 1,304 hold buffers with the inputs' hold margins | `runs/top_backend.rst`, `c0fab04` |
 | Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +14.4 ps / +7.4 ps; a second ECO round found nothing to repair | `runs/top_backend.rst`, `c0fab04` |
 | Top detailed route | 0 markers | 0 after the route, 0 after the ECO | `runs/top_backend.rst`, `c0fab04` |
-| Top sign-off | SIGNOFF PASS | sixth layout: SIGNOFF PASS, 29 checks passed (DRC on the whole GDS, LVS, routing, slack, clocks, electrical, ir, levels, goals among them), with `--record` | `runs/top_signoff.rst`, layout `c0fab04`, recorded at `6cddc86` |
+| Top sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with `--release`, 30 checks (DRC on the whole GDS, LVS, routing, slack, clocks, electrical, ir, levels, goals and record among them); the sixth layout's run with `--record` gave the same | `runs/release_1_0.rst`, `021e3f2`; `runs/top_signoff.rst` |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | one run of 5 h 49 min (`make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`): SIGNOFF PASS at both levels with the release bars; every own check passes but clock slew (open), so the target fails | `runs/release_1_0.rst`, `021e3f2` |
 | Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +14.4 ps at SS, hold +7.4 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/top_signoff.rst`, `c0fab04` |
 | Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 39.6 ps at SS at most, worst register clock pin 50.2 ps at TT (`u_pm_hs/u_code_sync/out[0]`, 67.6 ps on the fifth layout) | `runs/top_signoff.rst`, `c0fab04` |
 | Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 308 ps at SS, worst load 18.0 fF | `runs/top_signoff.rst`, `c0fab04` |
@@ -86,16 +89,17 @@ power and IR figures.
 
 Closed: the specification, reference model and RTL of both levels (frozen,
 with the lane clock gate's cell size changed); the bench with its coverage
-and mutant bars at both levels; the lane's whole sign-off (SIGNOFF PASS at
-`7a33f75`); the top's whole sign-off on its sixth layout (SIGNOFF PASS,
-layout of `c0fab04`), DRC on the whole GDS, LVS, routing, slack in every
-mode and corner, clocks, electrical and IR among its checks; flat timing of
-the whole hierarchy in every mode at SS and FF (all six runs pass on the sign-off's parasitics of the sixth layout); the IR drop of
-both levels at 1.25 times the re-seed's peak within 3% per rail
+and mutant bars at both levels; `make signoff` from a clean checkout in one
+run, with the stage times logged (`runs/release_1_0.rst`); the sign-off
+command's release runs at both levels (SIGNOFF PASS at `equ_lane` and
+`equ_top`, DRC on the whole GDS, LVS, routing, slack in every mode and
+corner, clocks, electrical and IR among their checks); flat timing of the
+whole hierarchy in every mode at SS and FF; the IR drop of both levels at
+1.25 times the re-seed's peak within 3% per rail
 (`runs/ir_both_levels.rst`); the scan shift through all 37 chains, the
-four-state reset and the 400G simulations of the sixth layout's final
-netlists; the SLVT share and utilization; the hand-off views with their
-checks (`make handoff`, run on the sixth layout).
+four-state reset and the 400G simulations of the final netlists; the SLVT
+share and utilization; the hand-off views with their checks (`make
+handoff`).
 
 The sixth routed top (`runs/top_backend.rst`) added, over the fifth: a clock
 slew repair that estimates the tree's wires with the extracted figures of
@@ -117,15 +121,13 @@ Open:
   balance adds after the repair. Their slew hardly falls from SS to FF,
   while the limit, scaled by the tree buffer's transition, falls to 46.6 ps;
   the repair judges SS only. The sign-off's own `clocks` check passes
-  (worst register clock pin 50.2 ps at TT against 60 ps).
-- `make signoff` from a clean checkout has not been run in one piece: the
-  lane was last rebuilt from synthesis at `c23ce48` and its layout is
-  unchanged since; the top's sixth pass started from the fourth pass's
-  placement, stage by stage, and the top's synthesis, floorplan and
-  placement stages were marked current without running again after the
-  SDC gained the flow's input hold margin, which those stages do not read
-  (the margin's variable is unset there, so their constraints are
-  unchanged). Release 1.0 has not been made.
+  (worst register clock pin 50.2 ps at TT against 60 ps). Release 1.0's
+  run gave the same figures. A fourth attempt, a repair on the extracted
+  wires in the ECO that judges SS and FF (`ECO_CLOCK_SLEW`, off in release
+  1.0), left 0, 0 and 2 pins over in a run outside the flow on the sixth
+  routed database, with setup +6.8 ps and hold +6.0 ps after two ECO
+  rounds; the 2 came from a script fault since fixed. It has not been
+  through `make signoff` or the sign-off (`runs/clock_slew.rst`).
 - Six mutant survivors (top 6, 8, 18 and 22, lane 27 and 92) are listed
   with the logic that each changes and why no port shows it; one of them
   (lane 27) is equivalent to the design.
