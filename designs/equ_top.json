@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_block_cycles",
-    "claimed": 64
+    "claimed": 128
   },
   "lineage": {
     "kind": "own",

@@ -78,20 +78,20 @@ top-detail: top-route
 
 # ECO on the routed database: repairs on the extracted wires, then an
 # incremental route of the changed nets. ECO_EDITS may name a file of
-# netlist edits (eco/) for a functional or metal-only change. A second round
-# extracts the result and repairs again only where it misses at zero margin.
+# netlist edits (eco/) for a functional or metal-only change. Both rounds
+# buffer the clock pins over their slew limits on the extracted wires. A
+# second round extracts the result and repairs again only where it misses
+# at zero margin or a clock pin is still over.
 ECO_EDITS ?=
-# ECO_CLOCK_SLEW=$(REPO_ROOT)/flow/top/eco_clock_slew.tcl adds the clock slew
-# repair on the extracted wires to both rounds
-ECO_CLOCK_SLEW ?=
 top-eco: top-detail
 	$(STAGE) top-eco $(TOP_BUILD)/route/eco_stamp \
 	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl \
-	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl $(ECO_EDITS) $(ECO_CLOCK_SLEW) -- \
+	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl \
+	  $(REPO_ROOT)/flow/top/eco_clock_slew.tcl $(REPO_ROOT)/flow/common/clock_slew.tcl $(ECO_EDITS) -- \
 	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
-	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl && \
+	    $(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(OPENROAD) -log $(TOP_BUILD)/route/eco.log $(REPO_ROOT)/flow/top/eco.tcl && \
 	    $(FLOW_ENV) ECO_ROUND=2 $(OPENROAD) -log $(TOP_BUILD)/route/eco2_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \
-	    $(FLOW_ENV) ECO_ROUND=2 ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) -log $(TOP_BUILD)/route/eco2.log $(REPO_ROOT)/flow/top/eco.tcl"
+	    $(FLOW_ENV) ECO_ROUND=2 $(OPENROAD) -log $(TOP_BUILD)/route/eco2.log $(REPO_ROOT)/flow/top/eco.tcl"
 
 top-final: top-eco lane-final
 	$(STAGE) top-final $(TOP_FINAL)/stamp \

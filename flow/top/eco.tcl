@@ -53,13 +53,9 @@ proc eco_mode {mode} {
   source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
 }
 
-# The clock slew repair on the extracted wires, if ECO_CLOCK_SLEW names it
-# (flow/top/eco_clock_slew.tcl)
-set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""}]
+# Clock slew repair on the extracted wires
 set slew_over {}
-if {$eco_clock_slew} {
-  source $::env(ECO_CLOCK_SLEW)
-}
+source $::env(REPO_ROOT)/flow/top/eco_clock_slew.tcl
 
 # A later round repairs only a miss at zero margin in the 800G or the 400G
 # mode, with scan_en released as in the repairs below, or a clock pin over
@@ -75,9 +71,7 @@ proc eco_worst {mode} {
 }
 if {$eco_round > 1} {
   set worst_800 [eco_worst func800]
-  if {$eco_clock_slew} {
-    set slew_over [eco_slew_over]
-  }
+  set slew_over [eco_slew_over]
   eco_mode func400
   set worst_400 [eco_worst func400]
   if {$worst_800 >= 0.0 && $worst_400 >= 0.0 && [dict size $slew_over] == 0} {
@@ -98,12 +92,10 @@ global_route -start_incremental
 
 # Buffers in front of clock pins over their slew limits, ahead of the
 # north balance and the repairs, which then see the new arrivals
-if {$eco_clock_slew} {
-  if {$eco_round == 1} {
-    set slew_over [eco_slew_over]
-  }
-  eco_slew_repair $slew_over $eco_tag
+if {$eco_round == 1} {
+  set slew_over [eco_slew_over]
 }
+eco_slew_repair $slew_over $eco_tag
 
 # Bring the north clamp-enable copies back to the registers' mean
 source $::env(REPO_ROOT)/flow/top/north.tcl

@@ -149,7 +149,7 @@ time to `build/stage_times.txt`.
 | `make ci` | The landing checks, and the test command: the lock, the top-level bench with its coverage and mutants at both levels, the unit benches, the lane's flow through placement, `signoff run --early` at both levels, and the floorplan target check. `.ci/run` calls it step by step. |
 | `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement of one level. |
 | `make lane-views` | The lane's clock tree, routing, ECO, final database, GDS and its timing views, one corner a session. |
-| `make top-final` | The top's clock tree, routing, ECO, final database and GDS on the lane's views. `ECO_EDITS=eco/FILE.tcl` adds a functional or metal-only change to the ECO stage; `ECO_CLOCK_SLEW=flow/top/eco_clock_slew.tcl` adds the clock slew repair on the extracted wires to both ECO rounds (off by default; `runs/clock_slew.rst`). |
+| `make top-final` | The top's clock tree, routing, ECO, final database and GDS on the lane's views. Both ECO rounds buffer the clock pins whose slew is over the limits of `make clock-slew` on the extracted wires. `ECO_EDITS=eco/FILE.tcl` adds a functional or metal-only change to the ECO stage. |
 | `make top-ir-estimate` | A static IR estimate of the top's grid on its placed database, before routing. |
 | `make bench-top`, `make bench-lane` | The bench, its coverage and its mutants at one level. |
 | `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and the checks of `make post`: those on the final netlists (scan shift, four-state reset, 400G simulation, SLVT share) beside the sign-off runs, those on the sign-off's results (flat timing, clock slew, IR) after them. Run it as `make -j4 signoff JOBS=12` (four targets side by side, twelve jobs a sign-off run); `SIGNOFF_FLAGS=--release` gives the sign-off runs the release bars. |
