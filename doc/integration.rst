@@ -121,7 +121,7 @@ Ports and budgets
      - ``clk_dsp`` in shift (100 MHz)
      - 2 ns input and output delay
 
-Inputs are timed with a BUFx4 driver and outputs with a 4 fF load.
+Inputs are timed with a BUFx4 driver and outputs with an 8 fF load.
 ``scan_en`` and ``test_mode`` are held by case analysis in the functional
 modes.
 
@@ -182,40 +182,97 @@ Hand-off views
    * - Abstracts
      - ``lef/equ_top.lef``, ``lef/equ_lane.lef``
    * - Timing
-     - ``lib/equ_top_func800_{SS,TT,FF}.lib``, ``lib/equ_top_func400_{SS,TT,FF}.lib``
-       (VDDS off, lanes 4 to 7 clamped), ``lib/equ_lane_func_{SS,TT,FF}.lib``
+     - ``lib/equ_top_func800_{SS,TT,FF}_{max,min}.lib``,
+       ``lib/equ_top_func400_{SS,TT,FF}_{max,min}.lib`` (VDDS off, lanes 4 to 7
+       clamped), ``lib/equ_lane_func_{SS,TT,FF}_{max,min}.lib``
    * - Netlists and parasitics
      - ``netlist/``, ``spef/`` (each level at SS, TT and FF)
    * - Constraints and power intent
      - ``sdc/`` (every mode of both levels), ``upf/equ_top.upf`` and ``upf/equ_lane.upf``
 
+Timing views
+~~~~~~~~~~~~
+
+Each mode and corner has a late view (``_max``) and an early view
+(``_min``). Read them as a pair, with ``read_liberty -max`` and
+``read_liberty -min``, so that setup checks take the late clock-to-output
+delays and hold checks the early ones. Both views hold the same arcs: setup
+and hold on every input that has a clock, a clock-to-output arc on every
+output, and the clock tree path of each clock. Each table has 4 x 4 entries.
+Setup and hold are indexed by the data and the clock transition (4, 16, 48
+and 128 ps each), clock-to-output by the clock transition and the output
+load (1, 4, 16 and 64 fF).
+
+The views already carry the block's OCV derates (5%, and 10% on the SRAMs,
+whose model is typical only), as the sign-off applies them. Give the
+block's instance a derate of 1.0 in your own analysis. A derate on it as
+well only makes the views more pessimistic.
+
+The late view gives each input its pin and wire capacitance, and the early
+view its pin capacitance only. Your driver then reaches a pin later in the
+late view and sooner in the early view than it does into the real wire,
+which keeps both views pessimistic at the clock pins as well as at the data
+pins.
+
+The scan ports' arcs are written without the false setup paths of the
+functional modes, because those depend on the mode: set them as the
+block's own constraints do. The top's reset ports carry no arcs. Their only check
+is the block's own bound of one ``clk_dsp`` cycle from the port to the
+reset synchronizers, which is met inside the block. ``scan_en`` and
+``test_mode`` carry no arcs either, since they are constant in the
+functional modes.
+
+Every view has ``pg_pin`` groups for VDD and VSS, and for VDDS at the top,
+as the LEF has. Every signal pin names VDD and VSS as its related supplies,
+since the UPF puts every port of the top in the always-on domain (each top
+port has a buffer or register of its own there).
+
+The views are written by ``flow/handoff/liberty.py`` from the timer's own
+figures, because ``write_timing_model`` gives no early clock-to-output arc
+and applies no derate. ``flow/handoff/views.tcl`` times the final netlist
+of each level with its extracted parasitics in one corner, with the mode's
+constraints and derates but without clock uncertainty, port drivers or
+loads. Each port delay is set to 0 against the clock edge at the clock
+port. A setup arc is then the period less the setup slack, a hold arc the
+negated hold slack, the late clock-to-output arc the period less the setup
+slack, and the early one the hold slack. The top is timed on the lanes'
+views, which get no derate there. Note that OpenSTA keeps the reduced
+parasitics of an output net when its load changes, so the parasitics are
+read again for each load of the tables.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
 Each view is read back by the tool that will use it. The two LEF abstracts
-are read into OpenROAD over the ASAP7 technology LEF, and each must be a block
-of its final DEF's size with a shape on every pin. All nine Liberty views
-must read without messages, list exactly the pins of their LEF, have setup,
-hold and clock-to-output arcs, and have the same arcs at SS, TT and FF. The
-top's views are timed in a wrapper netlist with the top's drivers, loads,
-derates and budgets, and every ``bin_*``, ``ctl_*``, ``bin_ready`` and ``tap_*``
-port must be timed and agree with flat timing of the top's netlist and
-parasitics: input setup and hold within 5 ps plus a tenth of the reference
-arrival (the views carry no OCV derate), output setup within 15 ps. The
-merged GDS is streamed into KLayout, which must find one top cell, 8 lanes, 56
-SRAM references (7 a lane), a lane cell equal to the lane's own GDS and
-outlines equal to the LEF. ``make handoff-cases`` shows each of these checks
-fail on a bad input.
+are read into OpenROAD over the ASAP7 technology LEF, and each must be a
+block of its final DEF's size with a shape on every pin. All 18 Liberty
+views must read without messages, list exactly the signal pins of their
+LEF, and have ``pg_pin`` groups for exactly the LEF's supply pins. Each must
+have setup, hold and clock-to-output arcs, the same arcs at SS, TT and FF
+and in its late and early view, and every signal pin must relate to VDD and
+VSS. No early clock-to-output entry may exceed the late one.
 
-Note that the Liberty views keep only the slowest clock-to-output path of
-each output, so they are optimistic for output hold (by up to 235 ps in
-func800 at SS, where the clamp enable's path is the earliest). Take output
-hold from the flat figures in ``MANIFEST.txt``. The supply pins appear in the
-views as plain pins, without ``pg_pin`` groups.
+Each pair of views is then timed in a wrapper netlist with the level's
+drivers, loads, uncertainty, derates and budgets, the budgets moved by the
+clock arrival at the budgets' reference register in flat timing. Every data
+port's setup and hold slack is compared with flat timing of the same
+layout: the top with each lane on its own netlist and parasitics, the lane
+on its own. A port fails where the views give it more than 2 ps more slack
+than flat timing, which covers the interpolation in the tables, or where it
+is timed on one side only. On the sixth routed top and the lane of release 1.0 (``make handoff`` on
+their final databases), every port passed in every mode and corner. The
+views gave the data ports 0.4 to 31.4 ps less setup slack and 0.5 to
+29.7 ps less hold slack than flat timing. The scan inputs into the lanes
+read up to 113.7 ps less hold slack, where flat timing leaves them over
+500 ps. Views written as in release 1.0, with ``write_timing_model``,
+fail this comparison at FF: the top's output hold by up to 181.8 ps and
+its input setup by up to 33.7 ps.
 
-The views carry no OCV derate, so their input setup and hold margins are
-optimistic by up to a tenth of the clock's arrival: on the sixth layout,
-``ctl_data[15]`` reads 114.5 ps of setup slack from the view against
-71.3 ps in flat timing, at SS in both modes (``make handoff``'s port
-comparison). Take input budgets from the flat port figures that ``make
-handoff`` writes to ``check/flat_MODE_CORNER.txt``.
+The merged GDS is streamed into KLayout, which must find one top cell, 8
+lanes, 56 SRAM references (7 a lane), a lane cell equal to the lane's own
+GDS and outlines equal to the LEF. ``make handoff-cases`` shows each of
+these checks fail on a bad input, and shows the comparison fail on views
+written as in release 1.0 (``tests/cases/handoff_views_write_timing_model.tcl``).
 
 Known limitations and open items
 --------------------------------

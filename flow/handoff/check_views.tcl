@@ -35,9 +35,14 @@ foreach level {lane top} {
 
   # List the pins and the ones without a shape
   set pins {}
+  set supplies {}
   set bare {}
   foreach mterm [$master getMTerms] {
-    lappend pins [$mterm getName]
+    if {[lsearch -exact {POWER GROUND} [$mterm getSigType]] >= 0} {
+      lappend supplies [$mterm getName]
+    } else {
+      lappend pins [$mterm getName]
+    }
     set boxes 0
     foreach mpin [$mterm getMPins] {
       incr boxes [llength [$mpin getGeometry]]
@@ -49,6 +54,7 @@ foreach level {lane top} {
   check_result "equ_$level pin shapes" [expr {[llength $pins] > 0 && [llength $bare] == 0}] \
     "([llength $pins] pins, [llength $bare] without a shape[expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}])"
   dict set lef_pins $level [lsort $pins]
+  dict set lef_supplies $level [lsort $supplies]
 }
 
 # Read every Liberty view and compare its pins with the abstract
@@ -57,7 +63,7 @@ foreach level {lane top} {
 # OpenSTA reports (STA-1111) when they share a session. Any other message
 # fails the view.
 suppress_message STA 1111
-foreach view [lsort [glob -nocomplain $handoff/lib/equ_*.lib]] {
+foreach view [lsort [glob -nocomplain $handoff/lib/equ_*_max.lib $handoff/lib/equ_*_min.lib]] {
   set level [expr {[string match */equ_top_* $view] ? "top" : "lane"}]
   set library [file rootname [file tail $view]]
   sta::redirect_string_begin
@@ -70,8 +76,7 @@ foreach view [lsort [glob -nocomplain $handoff/lib/equ_*.lib]] {
     continue
   }
 
-  # List the pins with the port iterator, since report_lib_cell crashes on
-  # the arcs of a view that write_timing_model wrote
+  # List the pins with the port iterator
   set cell [lindex [get_lib_cells -quiet $library/equ_$level] 0]
   if {$cell eq ""} {
     check_result "$library read" 0 "(no cell equ_$level)"
@@ -92,7 +97,7 @@ foreach view [lsort [glob -nocomplain $handoff/lib/equ_*.lib]] {
     }
   }
   $ports finish
-  set pins [lsort $pins]
+  set pins [lsort [lsearch -all -inline -not -regexp $pins {^(VDD|VDDS|VSS)$}]]
   set expected [expr {[dict exists $lef_pins $level] ? [dict get $lef_pins $level] : {}}]
   set only_lib {}
   set only_lef {}
@@ -109,8 +114,17 @@ foreach view [lsort [glob -nocomplain $handoff/lib/equ_*.lib]] {
   check_result "$library pins" [expr {[llength $pins] > 0 && [llength $only_lib] == 0 && [llength $only_lef] == 0}] \
     "([llength $pins] pins, [llength $only_lef] only in the LEF[expr {[llength $only_lef] ? " ([lrange $only_lef 0 4])" : ""}],\
  [llength $only_lib] only in the Liberty[expr {[llength $only_lib] ? " ([lrange $only_lib 0 4])" : ""}])"
+
+  # Compare the supply pins with the abstract's
+  set handle [open $view]
+  set supplies [lsort [regexp -all -inline -- {pg_pin \(\s*"?\w+} [read $handle]]]
+  close $handle
+  set supplies [lsort [lmap entry $supplies {regsub {pg_pin \(\s*"?} $entry {}}]]
+  set expected [expr {[dict exists $lef_supplies $level] ? [dict get $lef_supplies $level] : {}}]
+  check_result "$library supplies" [expr {[llength $supplies] > 0 && $supplies eq $expected}] \
+    "(pg_pin [join $supplies {, }], LEF [join $expected {, }])"
   incr views
 }
-check_result "views read" [expr {[info exists views] && $views == 9}] "([expr {[info exists views] ? $views : 0}] of 9 Liberty views)"
+check_result "views read" [expr {[info exists views] && $views == 18}] "([expr {[info exists views] ? $views : 0}] of 18 Liberty views)"
 finish_checks check_views
 puts "check_views: all checks passed"

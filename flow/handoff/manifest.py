@@ -21,24 +21,19 @@ for line in (root / "spef" / "sources.txt").read_text().splitlines():
     name, origin = line.split()[0], " ".join(line.split()[1:3])
     origins[f"spef/{name}"] = origin
 for path in (root / "lib").glob("*.lib"):
-    match = re.match(r"equ_(top|lane)_(\w+)_(SS|TT|FF)\.lib", path.name)
+    match = re.match(r"equ_(top|lane)_(\w+)_(SS|TT|FF)_(max|min)\.lib", path.name)
     if match:
-        origins[f"lib/{path.name}"] = f"write_timing_model, {match.group(2)} mode at {match.group(3)}, one corner a session"
+        side = "late" if match.group(4) == "max" else "early"
+        origins[f"lib/{path.name}"] = f"liberty.py, {match.group(2)} mode at {match.group(3)}, {side} view"
 
-# Read the budgets' reference and the output hold from the flat timing
+# Read the budgets' reference from the flat timing
 references = []
-holds = []
-for path in sorted((root / "check").glob("flat_*.txt")):
-    mode, tag = path.stem.split("_")[1:3]
-    worst = None
+for path in sorted((root / "check").glob("flat_top_*.txt")) + sorted((root / "check").glob("flat_lane_*.txt")):
+    name = path.stem.removeprefix("flat_")
     for line in path.read_text().splitlines():
         words = line.split()
-        if words[0] == "reference":
-            references.append(f"  {mode} {tag}: late {float(words[2]):.1f} ps, early {float(words[3]):.1f} ps ({words[1]})")
-        elif words[:2] == ["output", "min"] and (worst is None or float(words[3]) < worst[1]):
-            worst = (words[2], float(words[3]))
-    if worst:
-        holds.append(f"  {mode} {tag}: {worst[1]:.1f} ps at {worst[0]}")
+        if words and words[0] == "reference":
+            references.append(f"  {name} {words[1]}: late {float(words[3]):.1f} ps, early {float(words[4]):.1f} ps ({words[2]})")
 
 # Write the list
 lines = ["Forsterite-EQU hand-off", "", f"{'File':<34} {'Bytes':>11}  Made from"]
@@ -55,17 +50,13 @@ lines += [
     "abstract there, and their layout must be streamed in from the SRAM's own",
     "GDS.",
     "",
-    "The Liberty views were written without port drivers, loads or OCV derates.",
-    "Their clock to output arcs hold the slowest path to each output, so an",
-    "output hold check on them is optimistic. VDD, VDDS and VSS are listed as",
-    "plain input pins.",
+    "Each mode and corner has a late view (_max) and an early view (_min).",
+    "Read them as a pair (read_liberty -max and -min), and give the block's",
+    "instance no OCV derate of its own: the views carry the block's derates.",
     "",
-    "The top's port budgets count from the clk_dsp arrival at one register",
-    "near the mean of the tree. A parent timing the Liberty view adds that",
-    "arrival to each input budget and takes it from each output budget:",
-] + references + [
-    "",
-    "The worst output hold slack of the flat timing, which the views do not show:",
-] + holds
+    "The port budgets count from the clock arrival at one register near the",
+    "mean of the tree. A parent timing the views adds that arrival to each",
+    "input budget and takes it from each output budget:",
+] + references
 (root / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
 print(f"manifest: wrote {root / 'MANIFEST.txt'} ({len(lines)} lines)")

@@ -14,12 +14,31 @@ proc read_cell_libraries {tag} {
   }
 }
 
-# The ports whose paths are compared, those of clk_dsp with plain budgets
-proc timed_ports {} {
-  dict create \
-    input [get_ports {bin_valid[*] bin_first[*] bin_pilot[*] bin_pstart[*] bin_x[*] bin_e[*] \
-      ctl_valid ctl_sop ctl_eop ctl_data[*]}] \
-    output [get_ports {bin_ready[*] tap_valid[*] tap_first[*] tap_data[*]}]
+# The ports whose paths are compared: every data port of the level
+#
+# scan_en and test_mode are held by case analysis in the functional modes,
+# and the views are written for those modes only. The top's reset ports are
+# left out. Their only check is the block's own
+# bound from the port to the reset synchronizers (set_max_delay with
+# -ignore_clock_latency), which no arc of a view can carry.
+proc timed_ports {level} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[lsearch -exact {clk_dsp clk_pm VDD VDDS VSS scan_en test_mode} $name] >= 0} {
+      continue
+    }
+    if {$level eq "top" && [lsearch -exact {rst_dsp_n rst_pm_n} $name] >= 0} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  dict create input $inputs output $outputs
 }
 
 # Worst slack in ps of the paths from or to each port, for the ports that
@@ -31,7 +50,7 @@ proc port_slacks {ports min_max} {
   set slacks {}
   foreach port $ports {
     set slack [get_property $port slack_$min_max]
-    if {$slack ne "" && abs($slack) < 1e6} {
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
       dict set slacks [get_full_name $port] $slack
     }
   }
@@ -47,4 +66,19 @@ proc worst_entry {slacks} {
     }
   }
   return $worst
+}
+
+# Worst rising clock arrival at a pin, late (max) or early (min)
+proc clock_arrival {pin min_max} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set paths [$vertex path_iterator rise $min_max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set time [sta::time_sta_ui [[$paths next] arrival]]
+    if {$arrival eq "" || ($min_max eq "max" ? $time > $arrival : $time < $arrival)} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
 }

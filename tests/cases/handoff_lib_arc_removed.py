@@ -24,10 +24,11 @@ if pin is None:
 
 # Drop the pin's setup_rising group
 lines = open(args.source).read().splitlines(keepends=True)
-start = next(i for i, line in enumerate(lines) if line.strip() == f'pin("{pin}") {{')
+pattern = re.compile(r'pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{')
+start = next(i for i, line in enumerate(lines) if pattern.fullmatch(line.strip()))
 removed = None
 for i in range(start + 1, len(lines)):
-    if lines[i].strip() == "timing() {":
+    if re.fullmatch(r"timing\s*\(\)\s*\{", lines[i].strip()):
         depth, end = 0, i
         for end in range(i, len(lines)):
             depth += lines[end].count("{") - lines[end].count("}")
@@ -36,7 +37,7 @@ for i in range(start + 1, len(lines)):
         if any(re.search(r"timing_type\s*:\s*setup_rising", line) for line in lines[i:end + 1]):
             removed = (i, end)
             break
-    if lines[i].strip().startswith("pin(") or lines[i].strip().startswith("bus("):
+    if re.match(r"(pin|bus)\s*\(", lines[i].strip()):
         break
 if removed is None:
     sys.exit(f"handoff_lib_arc_removed: {pin} has no setup_rising arc")
