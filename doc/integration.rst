@@ -83,16 +83,16 @@ insertion delay when you balance the chip's tree:
      - TT
      - FF
    * - ``clk_dsp``, ports' reference
-     - 571.0 ps
-     - 432.3 ps
-     - 353.8 ps
+     - 578.6 ps
+     - 436.7 ps
+     - 356.5 ps
    * - ``clk_pm``, ports' reference
      - 54.0 ps
      - 40.5 ps
      - 32.9 ps
 
-These are the mean arrivals of the sixth routed top (layout of commit
-``c0fab04``) in the flow's extraction, with the lanes' timing views
+These are the mean arrivals of release 1.1's top (commit ``54a328f``) in
+the flow's extraction, with the lanes' timing views
 (``scripts/port_reference.tcl``). At the tree stage the lanes' registers lay
 within 12 ps of the ``clk_dsp`` reference at SS.
 
@@ -259,14 +259,13 @@ port's setup and hold slack is compared with flat timing of the same
 layout: the top with each lane on its own netlist and parasitics, the lane
 on its own. A port fails where the views give it more than 2 ps more slack
 than flat timing, which covers the interpolation in the tables, or where it
-is timed on one side only. On the sixth routed top and the lane of release 1.0 (``make handoff`` on
-their final databases), every port passed in every mode and corner. The
-views gave the data ports 0.4 to 31.4 ps less setup slack and 0.5 to
-29.7 ps less hold slack than flat timing. The scan inputs into the lanes
-read up to 113.7 ps less hold slack, where flat timing leaves them over
-500 ps. Views written as in release 1.0, with ``write_timing_model``,
-fail this comparison at FF: the top's output hold by up to 181.8 ps and
-its input setup by up to 33.7 ps.
+is timed on one side only. On release 1.1's layout every
+port passed in every mode and corner. The views gave the data ports 0.4 to
+31.2 ps less slack than flat timing, and the scan inputs into the lanes,
+whose flat hold slack is over 500 ps, up to 114.0 ps less. Views written as
+in release 1.0, with ``write_timing_model``, fail this comparison at FF:
+the top's output hold by up to 181.8 ps and its input setup by up to
+33.7 ps.
 
 The merged GDS is streamed into KLayout, which must find one top cell, 8
 lanes, 56 SRAM references (7 a lane), a lane cell equal to the lane's own
@@ -277,28 +276,28 @@ written as in release 1.0 (``tests/cases/handoff_views_write_timing_model.tcl``)
 Known limitations and open items
 --------------------------------
 
-Release 1.0 is commit ``021e3f2``: ``make -j4 signoff JOBS=12
-SIGNOFF_FLAGS=--release`` from a clean checkout rebuilt both levels to GDS
-and gave SIGNOFF PASS with the release bars at both levels; its layouts are
-byte for byte the lane of ``7a33f75`` and the top's sixth layout
-(``c0fab04``). The design is not signed off, since the project's own clock
-slew check fails (below). The hand-off views of the release are those
-listed above, built by ``make handoff`` from its final databases and
-checked as described. Its state, with the run of each figure, is in the
-README and in ``runs/release_1_0.rst``. The open items that matter to you:
+Release 1.1 is commit ``54a328f``. ``make -j4 signoff JOBS=12
+SIGNOFF_FLAGS=--release`` at that commit gave SIGNOFF PASS with the release
+bars at both levels, and every one of the project's own checks passed, on
+a build whose stages were all up to date by their content stamps. The
+clean-checkout run of the same flow was stopped by the machine running out
+of memory, so the design is not yet signed off by a run from an empty
+build. The lane is byte for byte release 1.0's, and the top is release
+1.0's sixth layout through an ECO that buffers 11 clock pins. The hand-off
+views of the release are those listed above, built by ``make handoff`` from
+its final databases and checked as described. Its state, with the run of
+each figure, is in the README and in ``runs/release_1_1.rst``. The open
+items that matter to you:
 
-- Clock slew: 6 buffer inputs of the top's clock tree at SS (13 pins at TT,
-  18 at FF, two of them register clock pins) are over the project's own clock slew limits (worst 106.3 ps against
-  86.6 ps at SS), on long wires; the sign-off's clock pin limit (60 ps at
-  TT) is met everywhere, and every lane clock pin is within the edge that
-  its timing view assumes.
+- Setup at SS has 2.0 ps of slack left in the block, and hold at FF 2.5 ps
+  in flat timing (estimates on the SRAM's typical-only model).
 - Static IR at 1.25 times the re-seed's peak, from a power run over the
-  re-seed itself, is 1.29%, 1.33% and 1.73% on VDD, VDDS and VSS, within 3%
+  re-seed itself, is 1.29%, 1.33% and 1.71% on VDD, VDDS and VSS, within 3%
   (estimates on the SRAM's abstract model).
 - The lane's final netlist still holds the RVT and SLVT filler cells as
   instances without logic; OpenSTA reads them as black boxes.
 - The UPF gives both domains, their supply states and the clamps as existing
   isolation cells, but OpenROAD's ``read_upf`` accepts only its domain and
   isolation commands, and no tool of this flow checks it against the layout.
-- The Liberty views are optimistic for output hold, and for input setup and
-  hold by up to a tenth of the clock's arrival, as said above.
+- The Liberty views cover the functional modes only. Time scan shift on the
+  netlists and SPEF of ``build/handoff``.

@@ -49,6 +49,76 @@ on every run:
 A ``set_max_transition`` on a clock in a mode's SDC would lower the limit at
 every pin of that clock's tree. The SDCs set none.
 
+Release 1.1: the repair in the ECO stage
+----------------------------------------
+
+Since ``9a4ecd5`` the ECO stage runs ``flow/top/eco_clock_slew.tcl`` in
+both rounds (``ECO_CLOCK_SLEW`` is gone). ``make top-eco`` at 8 threads on
+the sixth top's routed database, which the flow rebuilds byte for byte, then
+gave:
+
+.. code-block:: text
+
+   eco before: setup at SS WNS -6.6 ps TNS -38.2 ps, hold at FF WNS 3.5 ps TNS 0.0 ps
+   eco_clock_slew: 6589 clock inputs, 26 pin and corner pairs over the repair's bar on 11 nets
+   eco_clock_slew: 11 buffers added
+   eco2 before: setup at SS WNS -15.2 ps TNS -119.8 ps, hold at FF WNS -4.6 ps TNS -24.3 ps
+   eco_clock_slew: 6604 clock inputs, 0 pin and corner pairs over the repair's bar on 0 nets
+   eco: 101 cells changed, 1872 nets to reroute
+   eco2 after: setup at SS WNS 6.3 ps TNS 0.0 ps, hold at FF WNS 8.0 ps TNS 0.0 ps
+
+The first round puts 11 BUFx12 in front of the pins over; the second finds
+none over on the extracted result and repairs the setup and hold that the
+new buffers cost (12 cells resized, one buffer for setup, hold buffers at
+94 endpoints). The stage took 101 minutes beside other runs on the
+machine.
+
+``make clock-slew`` on release 1.1's sign-off netlist and parasitics, in
+``make signoff`` at ``54a328f``: 0 pins over in all nine runs (6, 13 and 18
+at SS, TT and FF on the sixth layout), with a lane clock pin now the worst
+at SS and TT:
+
+.. code-block:: text
+
+   check_clock_slew: func800 slow, 7150 pins, worst u_lane5/clk_dsp 66.8 ps against 70.0 ps, 0 violations, 40 s
+   check_clock_slew: func800 typical, 7150 pins, worst u_lane5/clk_dsp 44.4 ps against 47.0 ps, 0 violations, 40 s
+   check_clock_slew: func800 fast, 7150 pins, worst clkbuf_leaf_331_clk_dsp_regs/A 44.9 ps against 46.6 ps, 0 violations, 40 s
+   clock slew: PASS
+
+The sign-off's ``clocks`` check passed as well, with the worst register
+clock pin at 38.9 ps at TT (50.2 ps on the sixth layout) and port skew of
+46.2 ps (39.6 ps). Setup at SS fell from +14.4 to +2.0 ps at the sign-off,
+and FF hold in flat timing from +4.7 to +2.5 ps.
+
+Cause
+~~~~~
+
+The run shows the nets that the repair had to split, and the worst of them
+before it, ``clknet_5_23_0_clk_dsp_regs`` of the sixth top, is set by its
+wire. ``scripts/net_wires.py`` on the sixth top's final DEF and the
+sign-off's extraction gives:
+
+.. code-block:: text
+
+   net_wires: clknet_5_23_0_clk_dsp_regs: 143.1 um routed (M2 1.1 um, M3 3.0 um, M4 69.4 um, M5 69.6 um), 23.75 fF, 4149.5 ohm summed over its resistors
+   net_wires:   clkbuf_leaf_231_clk_dsp_regs:A: 2565.9 ohm from the driver
+   net_wires:   clkbuf_leaf_256_clk_dsp_regs:A: 2497.8 ohm from the driver
+   net_wires:   clkbuf_leaf_232_clk_dsp_regs:A: 2472.5 ohm from the driver
+   net_wires: clknet_1_1_1_clk_dsp: 23.11 fF, 2711.1 ohm summed over its resistors
+   net_wires:   u_cg4/clkdly_lane4_08303:A: 2447.5 ohm from the driver
+
+One BUFx12 drives 13 leaf buffers over 143 um of minimum-width M4 and M5,
+about 29 ohm per um with the vias. The five far leaf buffers see 2.3 to
+2.6 kohm of wire between them and the driver, on a net of 23.75 fF, so
+their slew is set by the wire and hardly falls with the corner: 106.0 ps
+at SS and 99.3 ps at FF on ``clkbuf_leaf_231``, where the limit falls from
+86.6 to 46.6 ps. The lane 4 balance net ``clknet_1_1_1_clk_dsp`` is
+the same case, 2.4 kohm to its far load. A stronger driver would not help.
+The tree stage routes its upper levels on M4 and M5 at the minimum width
+and lets one buffer span 70 um, where the wire's resistance rules; a wider
+rule on those levels or a shorter span is the tree stage's fix, left for
+the next release.
+
 Fourth attempt: repair on the extracted wires in the ECO (scratch run)
 ----------------------------------------------------------------------
 

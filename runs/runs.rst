@@ -360,3 +360,27 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - both levels SIGNOFF PASS with ``--release``; final DEFs and netlists
        byte for byte the lane of ``7a33f75`` and the sixth top; own checks
        pass but clock slew; 5 h 49 min (``release_1_0.rst``)
+   * - ``9a4ecd5``
+     - top ECO with the clock slew repair, two rounds, and final
+       (extracted), on release 1.0's routed top
+     - +6.3 / 0
+     - +8.0
+     - n/a
+     - 0 after each round
+     - 43,893
+     - 5,974.0
+     - 11 BUFx12 for 26 pin and corner pairs over the slew limits on 11
+       nets; round 2 repaired the -15.2 ps of setup and -4.6 ps of hold
+       that they cost (``clock_slew.rst``)
+   * - ``54a328f``
+     - release 1.1: ``make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`` on
+       this checkout's up-to-date build (the clean-checkout run was killed
+       for memory in the lane's detailed route)
+     - +2.0 / 0
+     - +7.0
+     - 0
+     - 0
+     - 43,893
+     - 5,974.0
+     - both levels SIGNOFF PASS with ``--release``; every own check passes,
+       clock slew included; 1 h 55 min (``release_1_1.rst``)

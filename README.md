@@ -10,23 +10,35 @@ block: eight copies of the hardened lane partition `equ_lane` (seven
 `fakeregfile_64x64` SRAMs each) under the top `equ_top`. Lanes 4 to 7 sit on
 the switched rail VDDS and are clamped while it is off (400G mode).
 
-![The sixth routed top (layout of commit `c0fab04`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge and the channels; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
+![Release 1.1's top (the sixth routed top through the ECO with the clock slew repair, commit `54a328f`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge and the channels; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
 
-Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`). From a clean
-checkout with an empty `build/`, `make -j4 signoff JOBS=12
-SIGNOFF_FLAGS=--release` rebuilt both levels from the RTL to GDS in one
-run of 5 h 49 min and gave SIGNOFF PASS with the release bars at `equ_lane`
-(29 checks) and at `equ_top` (30 checks). The project's own checks pass but
-one: the slew at 6 buffer inputs of the top's clock tree at SS (13 at TT,
-18 at FF) is over the project's own limit, on long wires (below), so the
-design is not signed off. The layouts that the release rebuilt are byte for
-byte the lane of `7a33f75` and the sixth routed top (layout of `c0fab04`),
-so the figures below hold for release 1.0. The lane's own picture is
-`runs/lane_floorplan.png`; `runs/top_final.png` and `runs/lane_final.png`
-draw every layer, framed on the die (the top's from the sixth layout, the
-lane's from its final layout). doc/integration.rst tells a chip team how
-to place, supply, clock and test the block, and which hand-off views `make
-handoff` builds.
+Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`). It adds the
+clock slew repair on the extracted wires to the ECO stage and writes new
+hand-off timing views: a late and an early view per mode and corner, with
+the sign-off's derates and `pg_pin` groups, no more optimistic than flat
+timing anywhere. `make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release` at that
+commit gave SIGNOFF PASS with the release bars at `equ_lane` (29 checks)
+and at `equ_top` (30 checks), every one of the project's own checks passed,
+the clock slew check included, and the target ended without a failed step.
+`make handoff` then passed every check of its views. That run was made on
+the build of this checkout, whose stages were all up to date by their
+content stamps, and not from a clean checkout: the clean-checkout run of the
+same flow (`9a4ecd5`) was killed by the kernel's out-of-memory killer in the
+lane's detailed route, while other runs of this release's work filled the
+machine. The design is therefore not signed off until a `make signoff` from
+a clean checkout passes. The figures below are from release 1.1's run where
+they name it.
+
+Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
+checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
+PASS at both levels, with every own check passing but clock slew. Its
+layouts are byte for byte the lane of `7a33f75` and the sixth routed top
+(layout of `c0fab04`), and release 1.1's flow is release 1.0's up to the
+top's ECO (its stages' content stamps are unchanged). The lane's own picture is `runs/lane_floorplan.png`;
+`runs/top_final.png` and `runs/lane_final.png` draw every layer, framed on
+the die (the top's from release 1.1's layout, the lane's from its final
+layout). doc/integration.rst tells a chip team how to place, supply, clock,
+test and time the block, and which hand-off views `make handoff` builds.
 
 ## RTL freeze
 
@@ -49,37 +61,38 @@ power and IR figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with `--release`, 29 checks (record included); 28 checks at `7a33f75` | `runs/release_1_0.rst`, `021e3f2`; `runs/lane_signoff.rst` |
+| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release`, 29 checks (record included; DRC on 40 of the die's 196 windows, the tool's sample) | `runs/release_1_1.rst`, `54a328f`; `runs/lane_signoff.rst` |
 | Lane setup at SS / hold at FF (sign-off) | 0 ps | +8.3 ps / +5.6 ps (estimates: SRAM paths) | `runs/lane_signoff.rst` |
 | Lane static IR drop, VDD / VSS | 0.8% | 0.47% / 0.36% (estimate) | `runs/lane_signoff.rst` |
 | Lane power on the workload at TT | none | 42.5 mW, the SRAMs at 3 mW each (estimate) | `runs/lane_signoff.rst` |
 | Lane outline | 17,752 um2 (locked) | 64.206 x 276.480 um, 17,752 um2 | lane sign-off |
-| Lane utilization, routed | 54% | 55.6% of the core (cells, taps and SRAMs over the core) | `make vt-util`, `a6c4fb6` |
-| SLVT share, lane routed | at most 35% | 23.7% of cells | `make vt-util`, `a6c4fb6` |
-| Lane cells | 50,000 planned (locked), 1.5x bar | 60,257 after synthesis, 63,046 routed | `runs/signoff.csv` |
+| Lane utilization, routed | 54% | 55.6% of the core (cells, taps and SRAMs over the core) | `make vt-util`, `54a328f` |
+| SLVT share, lane routed | at most 35% | 23.7% of cells | `make vt-util`, `54a328f` |
+| Lane cells | 50,000 planned (locked), 1.5x bar | 60,257 after synthesis, 63,046 on the final database (`make vt-util`) | `runs/signoff.csv`, `54a328f` |
 | Top placed timing, func800 | within 50 ps of 1 ns at SS | +1.7 ps | `runs/runs.rst`, `23d18c4` |
 | Top after the clock tree, setup / hold | 0 ps | +10.4 ps / +14.7 ps, 3,987 hold buffers | `runs/top_backend.rst` (sixth pass), `c0fab04` |
 | Top at global route, repaired, setup / hold | 0 ps | -17.5 ps (one recovery check into a north copy, after legalization; the ECO repaired it) / +10.0 ps, 1,304 hold buffers with the inputs' hold margins | `runs/top_backend.rst`, `c0fab04` |
-| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +14.4 ps / +7.4 ps; a second ECO round found nothing to repair | `runs/top_backend.rst`, `c0fab04` |
-| Top detailed route | 0 markers | 0 after the route, 0 after the ECO | `runs/top_backend.rst`, `c0fab04` |
-| Top sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with `--release`, 30 checks (DRC on the whole GDS, LVS, routing, slack, clocks, electrical, ir, levels, goals and record among them); the sixth layout's run with `--record` gave the same | `runs/release_1_0.rst`, `021e3f2`; `runs/top_signoff.rst` |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | one run of 5 h 49 min (`make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`): SIGNOFF PASS at both levels with the release bars; every own check passes but clock slew (open), so the target fails | `runs/release_1_0.rst`, `021e3f2` |
-| Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +14.4 ps at SS, hold +7.4 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/top_signoff.rst`, `c0fab04` |
-| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 39.6 ps at SS at most, worst register clock pin 50.2 ps at TT (`u_pm_hs/u_code_sync/out[0]`, 67.6 ps on the fifth layout) | `runs/top_signoff.rst`, `c0fab04` |
-| Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 308 ps at SS, worst load 18.0 fF | `runs/top_signoff.rst`, `c0fab04` |
-| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.85 / 3.03 / 8.23 mV, 0.69% / 0.43% / 1.18% of 0.7 V (estimate) | `runs/top_signoff.rst`, `c0fab04` |
-| Top power on the workload at TT | none | 356 mW: 15.6 mW in the top's own cells, plus eight lanes at 42.5 mW (estimate) | the sign-off's `power/instances.tsv`, `c0fab04` |
+| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +6.3 ps / +8.0 ps after two rounds: 11 BUFx12 in front of the clock pins over their slew limits in the first, the setup and hold that they cost repaired in the second | `runs/clock_slew.rst`, `54a328f` |
+| Top detailed route | 0 markers | 0 after the route, 0 after each ECO round | `runs/top_backend.rst`, `54a328f` |
+| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release`, 30 checks (DRC on 408 of the die's 2,040 windows, the tool's sample; LVS by tracing, routing, slack, clocks, electrical, ir, levels, goals and record among them) | `runs/release_1_1.rst`, `54a328f` |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not made for release 1.1: the clean-checkout run was killed by the out-of-memory killer in the lane's detailed route; on this checkout's up-to-date build the same command gave SIGNOFF PASS at both levels with every own check passing, in 1 h 55 min (release 1.0's clean run: 5 h 49 min, clock slew failing) | `runs/release_1_1.rst`, `54a328f` |
+| Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +2.0 ps at SS, hold +7.0 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/release_1_1.rst`, `54a328f` |
+| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 46.2 ps at most, worst register clock pin 38.9 ps at TT (`u_clamp_en4_north`; 50.2 ps on the sixth layout) | `runs/release_1_1.rst`, `54a328f` |
+| Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 304 ps at SS, worst load 18.1 fF | `runs/release_1_1.rst`, `54a328f` |
+| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.84 / 3.03 / 8.17 mV, 0.69% / 0.43% / 1.17% of 0.7 V (estimate) | `runs/release_1_1.rst`, `54a328f` |
+| Top power on the workload at TT | none | 356 mW: 15.6 mW in the top's own cells (0.12 mW of it leakage), plus eight lanes at 42.5 mW with the SRAMs at 3 mW each (estimate) | the sign-off's `power` check, `54a328f` |
 | Top static IR drop before routing, VDD / VDDS / VSS | 1.6% | 0.77% / 0.81% / 1.18% (estimate) | `make top-ir-estimate`, `23d18c4` |
-| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | 1.29% / 1.33% / 1.73% with the lane's own run over its re-seed (44.95 mW against 42.54 mW on the workload); the earlier estimate that packed the re-seed's power into its 96 cycles gave 2.98% / 3.09% / 4.03% on the fifth layout and is kept as an upper bound (estimate) | `runs/ir_both_levels.rst`, `make ir-maps`, `c0fab04` |
-| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the sign-off's parasitics (the flow's extraction gives the same), all six runs pass: SS setup +8.3 ps, hold +29.4 / +31.8 / +31.8 ps; FF hold +4.7 ps (func800), +5.0 ps (func400), +7.4 ps (shift) | `runs/flat_timing.rst`, `c0fab04` |
-| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the sign-off's parasitics (the flow's extraction gives the same): every lane, gate and register clock pin passes but two register pins at FF (47.4 ps against 46.6 ps); 6, 13 and 18 pins over at SS, TT and FF (8, 26 and 71 on the fifth layout), worst 106.3 ps against 86.6 ps at SS (open) | `runs/clock_slew.rst`, `c0fab04` |
-| SLVT share, top routed | at most 35% | 15.1% of cells | `make vt-util`, `c0fab04` |
-| Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `c0fab04` |
-| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `make scan-sim`, `c0fab04` |
-| 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `runs/x400g.rst`, `c0fab04` |
+| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | 1.29% / 1.33% / 1.71% with the lane's own run over its re-seed (44.95 mW against 42.54 mW on the workload); the earlier estimate that packed the re-seed's power into its 96 cycles gave 2.98% / 3.09% / 4.03% on the fifth layout and is kept as an upper bound (estimate) | `runs/ir_both_levels.rst`, `make ir-maps`, `54a328f` |
+| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the sign-off's parasitics, all six runs pass: SS setup +2.0 ps, hold +23.0 / +23.9 / +23.9 ps; FF hold +2.5 ps (func800), +5.0 ps (func400), +7.0 ps (shift) | `runs/release_1_1.rst`, `54a328f` |
+| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the sign-off's parasitics, 0 pins over in all nine runs (6, 13 and 18 at SS, TT and FF on the sixth layout): worst `u_lane5/clk_dsp` 66.8 ps against 70.0 ps at SS, 44.4 ps against 47.0 ps at TT, `clkbuf_leaf_331_clk_dsp_regs/A` 44.9 ps against 46.6 ps at FF | `runs/clock_slew.rst`, `54a328f` |
+| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | every port passes in all nine pairs of views (the lane at SS, TT and FF, the top in func800 and func400 at each corner): the views give data ports 0.4 to 31.2 ps less slack than flat timing, and the lanes' scan inputs, whose flat hold slack is over 500 ps, up to 114.0 ps less; views written as in release 1.0 fail by up to 181.8 ps at FF (`make handoff-cases`) | `runs/handoff_views.rst`, `make handoff`, `54a328f` |
+| SLVT share, top routed | at most 35% | 15.2% of cells | `make vt-util`, `54a328f` |
+| Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `54a328f` |
+| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `make scan-sim`, `54a328f` |
+| 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `runs/x400g.rst`, `54a328f` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
 | Top outline | 196,859 um2 (locked) | 594.702 x 331.020 um, 196,858 um2 | the frozen outline (`make check-floorplan`) |
-| Top cells of its own | 34,000 planned (locked) | 33,993 after synthesis, 37,530 placed, 43,720 routed | `runs/runs.rst` |
+| Top cells of its own | 34,000 planned (locked) | 33,993 after synthesis, 37,530 after placement, 43,893 on the final database (`make vt-util`) | `runs/runs.rst`, `54a328f` |
 | Block rate, 800G / 400G | at most 128 cycles a block | 128 / 128 | bench, `FIGURE block_cycles` |
 | Loop latency, 800G / 400G | at most 256 cycles | 194 / 178 | bench, `FIGURE loop_cycles` |
 | Coverage, lines / branches | 90% | top 99.40% / 98.58%, lane 99.56% / 98.83% | `signoff run --only ...,coverage,mutants` at `83960eb` (top), lane sign-off at `7a33f75` |
@@ -89,50 +102,42 @@ power and IR figures.
 
 Closed: the specification, reference model and RTL of both levels (frozen,
 with the lane clock gate's cell size changed); the bench with its coverage
-and mutant bars at both levels; `make signoff` from a clean checkout in one
-run, with the stage times logged (`runs/release_1_0.rst`); the sign-off
-command's release runs at both levels (SIGNOFF PASS at `equ_lane` and
-`equ_top`, DRC on the whole GDS, LVS, routing, slack in every mode and
-corner, clocks, electrical and IR among their checks); flat timing of the
-whole hierarchy in every mode at SS and FF; the IR drop of both levels at
-1.25 times the re-seed's peak within 3% per rail
-(`runs/ir_both_levels.rst`); the scan shift through all 37 chains, the
-four-state reset and the 400G simulations of the final netlists; the SLVT
-share and utilization; the hand-off views with their checks (`make
-handoff`).
-
-The sixth routed top (`runs/top_backend.rst`) added, over the fifth: a clock
-slew repair that estimates the tree's wires with the extracted figures of
-the fifth top and repairs register clock pins too (the two register clock
-pins that failed the sign-off's `clocks` now see 50.2 ps at TT), hold
-margins in the flow's repairs for the lanes' inputs and the block's clk_dsp
-inputs (flat timing's ports' reference lies 14.6 ps before the top's at
-FF), a hold repair in the 400G mode, and a second ECO round that repairs
-again only where the first round's result misses (it found nothing).
+and mutant bars at both levels; the sign-off command's release runs at both
+levels on release 1.1's layout (SIGNOFF PASS at `equ_lane` and `equ_top`,
+slack in every mode and corner, clocks, electrical, IR, routing, LVS by
+tracing and DRC on the tool's sample of windows among them); flat timing of
+the whole hierarchy in every mode at SS and FF; the clock slew at every pin
+of the top's trees in every mode and corner, now closed by the ECO's repair
+on the extracted wires; the IR drop of both levels at 1.25 times the
+re-seed's peak within 3% per rail (`runs/ir_both_levels.rst`); the scan
+shift through all 37 chains, the four-state reset and the 400G simulations
+of the final netlists; the SLVT share and utilization; the hand-off views
+with their checks, the timing views no more than 2 ps optimistic against
+flat timing at any port (`make handoff`, `runs/handoff_views.rst`).
 
 Open:
 
-- Clock slew (`make clock-slew`, `signoff/pending`): on the sign-off's
-  parasitics of the sixth layout, 6 pins at SS (worst 106.3 ps against
-  86.6 ps), 13 at TT and 18 at FF are over the project's own limits (8, 26
-  and 71 on the fifth). They sit on long wires: five leaf buffers 34 to 43
-  um from their driver, which the tree's slew repair had estimated under
-  its target, and the first delay buffer of lane 4's balance, which the
-  balance adds after the repair. Their slew hardly falls from SS to FF,
-  while the limit, scaled by the tree buffer's transition, falls to 46.6 ps;
-  the repair judges SS only. The sign-off's own `clocks` check passes
-  (worst register clock pin 50.2 ps at TT against 60 ps). Release 1.0's
-  run gave the same figures. A fourth attempt, a repair on the extracted
-  wires in the ECO that judges SS and FF (`ECO_CLOCK_SLEW`, off in release
-  1.0), left 0, 0 and 2 pins over in a run outside the flow on the sixth
-  routed database, with setup +6.8 ps and hold +6.0 ps after two ECO
-  rounds; the 2 came from a script fault since fixed. It has not been
-  through `make signoff` or the sign-off (`runs/clock_slew.rst`).
+- Sign-off from a clean checkout: release 1.1's `make signoff` passed on
+  this checkout's up-to-date build, not from an empty one. The clean run of
+  the same flow was killed by the out-of-memory killer in the lane's
+  detailed route, which needs about 20 GB, while the ECO of this release
+  (15 to 18 GB) and three flat timing sessions of the view checks (7 GB
+  each) ran beside it. The design is signed off only once that run passes;
+  it takes 4 to 6 hours and needs the machine to itself.
+- The clock tree stage still leaves wire-bound nets for the ECO to repair:
+  11 buffers on release 1.1's layout, on nets of up to 143 um of
+  minimum-width M4 and M5 (`runs/clock_slew.rst`).
+- Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
+  hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
+  layout, after the ECO's clock slew buffers and the repairs that followed
+  them.
 - Six mutant survivors (top 6, 8, 18 and 22, lane 27 and 92) are listed
   with the logic that each changes and why no port shows it; one of them
   (lane 27) is equivalent to the design.
 - The UPF is written but OpenROAD's `read_upf` accepts only its domain and
   isolation commands; the sign-off does not judge UPF.
+- The hand-off views are written for the functional modes only, and the
+  top's reset ports carry no arcs (their bound lies inside the block).
 
 ## Building and testing
 
@@ -155,7 +160,7 @@ time to `build/stage_times.txt`.
 | `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and the checks of `make post`: those on the final netlists (scan shift, four-state reset, 400G simulation, SLVT share) beside the sign-off runs, those on the sign-off's results (flat timing, clock slew, IR) after them. Run it as `make -j4 signoff JOBS=12` (four targets side by side, twelve jobs a sign-off run); `SIGNOFF_FLAGS=--release` gives the sign-off runs the release bars. |
 | `make post` | The project's own checks on the final netlists and databases, each of which fails the target: scan shift through every chain, the four-state reset simulation, the 400G simulation with lanes 4 to 7 unknown, flat timing of the whole hierarchy in every mode at SS and FF, the SLVT share and utilization, the IR drop of both levels per rail at 1.25 times peak (`make ir-total-reseed`: the lane's own power and IR run over its first re-seed, then the sum) with its maps, and the slew at every pin of the top's clock trees. `make ir-total` gives the earlier upper-bound estimate. |
 | `make pictures` | Floorplan pictures of both final layouts in `build/pictures/` (lanes, SRAMs, cells, clock tree and K, one layer each), as committed in `runs/`. |
-| `make handoff` | The hand-off views in `build/handoff/` (merged GDS, LEF, Liberty of both power modes, netlists, SPEF, SDC, UPF) and their checks; `make handoff-cases` shows each check fail on a bad input. |
+| `make handoff` | The hand-off views in `build/handoff/` (merged GDS, LEF, a late and an early Liberty view for each mode and corner of both levels, netlists, SPEF, SDC, UPF) and their checks, among them the comparison of every port's slack from the views with flat timing of the same layout; `make handoff-cases` shows each check fail on a bad input, views written as in release 1.0 among them. |
 | `make bumps` | The top's bump list for the IR analysis, from its floorplan. |
 
 ## Repository
