@@ -107,6 +107,9 @@ sign-off's extraction gives:
    net_wires: clknet_1_1_1_clk_dsp: 23.11 fF, 2711.1 ohm summed over its resistors
    net_wires:   u_cg4/clkdly_lane4_08303:A: 2447.5 ohm from the driver
 
+The script stops with "FAILED, not found in the DEF or the SPEF" on a net
+name that neither file holds (tried with ``clknet_no_such_net``).
+
 One BUFx12 drives 13 leaf buffers over 143 um of minimum-width M4 and M5,
 about 29 ohm per um with the vias. The five far leaf buffers see 2.3 to
 2.6 kohm of wire between them and the driver, on a net of 23.75 fF, so
