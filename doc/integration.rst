@@ -216,9 +216,9 @@ pins.
 
 The scan ports' arcs are written without the false setup paths of the
 functional modes, because those depend on the mode: set them as the
-block's own constraints do. The top's reset ports carry no arcs. Their only check
-is the block's own bound of one ``clk_dsp`` cycle from the port to the
-reset synchronizers, which is met inside the block. ``scan_en`` and
+block's own constraints do. The top's reset ports carry no arcs. Their
+only check is the block's own bound of one ``clk_dsp`` cycle from the port
+to the reset synchronizers, which is met inside the block. ``scan_en`` and
 ``test_mode`` carry no arcs either, since they are constant in the
 functional modes.
 
@@ -259,10 +259,10 @@ port's setup and hold slack is compared with flat timing of the same
 layout: the top with each lane on its own netlist and parasitics, the lane
 on its own. A port fails where the views give it more than 2 ps more slack
 than flat timing, which covers the interpolation in the tables, or where it
-is timed on one side only. On release 1.1's layout every
-port passed in every mode and corner. The views gave the data ports 0.4 to
-31.2 ps less slack than flat timing, and the scan inputs into the lanes,
-whose flat hold slack is over 500 ps, up to 114.0 ps less. Views written as
+is timed on one side only. On release 1.1's layout every port passed in
+every mode and corner. The views gave the data ports 0.4 to 31.2 ps less
+slack than flat timing, and the scan inputs into the lanes, whose flat hold
+slack is over 500 ps, up to 114.0 ps less. Views written as
 in release 1.0, with ``write_timing_model``, fail this comparison at FF:
 the top's output hold by up to 181.8 ps and its input setup by up to
 33.7 ps.
