@@ -130,8 +130,8 @@ and FF on the extracted wires that the ECO reads, against the limits above
 (tree pins above 98% of theirs, lane pins above theirs), and puts a BUFx12
 in front of the pins over. It runs in both ECO rounds when
 ``ECO_CLOCK_SLEW`` names it (``make top-eco
-ECO_CLOCK_SLEW=flow/top/eco_clock_slew.tcl``); it is off by default, so
-that ``make signoff`` rebuilds release 1.0 as it was signed.
+ECO_CLOCK_SLEW=flow/top/eco_clock_slew.tcl``); it was off by default until
+``9a4ecd5``, so that ``make signoff`` rebuilt release 1.0 as it was signed.
 
 It ran once outside the flow's build, on the sixth top's routed database
 and its extraction, with 4 threads for the repairs and 6 for the detailed
