@@ -263,9 +263,9 @@ is timed on one side only. On release 1.1's layout every port passed in
 every mode and corner. The views gave the data ports 0.4 to 31.2 ps less
 slack than flat timing, and the scan inputs into the lanes, whose flat hold
 slack is over 500 ps, up to 114.0 ps less. Views written as
-in release 1.0, with ``write_timing_model``, fail this comparison at FF:
-the top's output hold by up to 181.8 ps and its input setup by up to
-33.7 ps.
+in release 1.0, with ``write_timing_model``, fail this comparison at FF
+on the same layout: the top's output hold by up to 180.3 ps and its input
+setup by up to 33.4 ps.
 
 The merged GDS is streamed into KLayout, which must find one top cell, 8
 lanes, 56 SRAM references (7 a lane), a lane cell equal to the lane's own

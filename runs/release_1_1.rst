@@ -308,7 +308,10 @@ The port comparison, view minus flat timing over every port of each check
      - -9.5 / -5.8 / -3.9
 
 The largest figures are the scan inputs of the lanes' chains, whose hold
-slack in flat timing is over 500 ps.
+slack in flat timing is over 500 ps. ``make handoff-cases`` on the same
+build shows every check fail on its bad input; views written as in release
+1.0 fail the comparison at FF by up to 180.3 ps (output hold of
+``scan_out[36]``) and 33.4 ps (input setup of ``bin_x[164]``).
 
 What this run does not show
 ---------------------------

@@ -85,7 +85,7 @@ power and IR figures.
 | IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | 1.29% / 1.33% / 1.71% with the lane's own run over its re-seed (44.95 mW against 42.54 mW on the workload); the earlier estimate that packed the re-seed's power into its 96 cycles gave 2.98% / 3.09% / 4.03% on the fifth layout and is kept as an upper bound (estimate) | `runs/ir_both_levels.rst`, `make ir-maps`, `54a328f` |
 | Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the sign-off's parasitics, all six runs pass: SS setup +2.0 ps, hold +23.0 / +23.9 / +23.9 ps; FF hold +2.5 ps (func800), +5.0 ps (func400), +7.0 ps (shift) | `runs/release_1_1.rst`, `54a328f` |
 | Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the sign-off's parasitics, 0 pins over in all nine runs (6, 13 and 18 at SS, TT and FF on the sixth layout): worst `u_lane5/clk_dsp` 66.8 ps against 70.0 ps at SS, 44.4 ps against 47.0 ps at TT, `clkbuf_leaf_331_clk_dsp_regs/A` 44.9 ps against 46.6 ps at FF | `runs/clock_slew.rst`, `54a328f` |
-| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | every port passes in all nine pairs of views (the lane at SS, TT and FF, the top in func800 and func400 at each corner): the views give data ports 0.4 to 31.2 ps less slack than flat timing, and the lanes' scan inputs, whose flat hold slack is over 500 ps, up to 114.0 ps less; views written as in release 1.0 fail by up to 181.8 ps at FF (`make handoff-cases`) | `runs/handoff_views.rst`, `make handoff`, `54a328f` |
+| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | every port passes in all nine pairs of views (the lane at SS, TT and FF, the top in func800 and func400 at each corner): the views give data ports 0.4 to 31.2 ps less slack than flat timing, and the lanes' scan inputs, whose flat hold slack is over 500 ps, up to 114.0 ps less; views written as in release 1.0 fail by up to 180.3 ps at FF (`make handoff-cases`; 181.8 ps on release 1.0's own layout) | `runs/handoff_views.rst`, `make handoff`, `54a328f` |
 | SLVT share, top routed | at most 35% | 15.2% of cells | `make vt-util`, `54a328f` |
 | Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `54a328f` |
 | Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `make scan-sim`, `54a328f` |
