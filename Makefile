@@ -92,11 +92,11 @@ bumps: top-floorplan
 # Checks on the routed layouts, after the whole sign-off runs of both levels
 #
 # The chain lists come from the stitching stages: the lane's is read back from
-# its placed database, the top's is written by its stitcher. The shift
+# its placed database, the top's is written by its stitcher at the tree stage. The shift
 # simulations then flush patterns through the final netlists.
 POST := $(BUILD)/post
 LANE_CHAINS := $(POST)/equ_lane.chains
-TOP_CHAINS := $(TOP_BUILD)/place/scan_chains.txt
+TOP_CHAINS := $(TOP_BUILD)/cts/scan_chains.txt
 LANE_FINAL_V := $(LANE_FINAL)/equ_lane.v
 TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
 # lane n's chains are top chains 5 + 4 n to 8 + 4 n

@@ -499,3 +499,105 @@ Budgets
        (at most 40), lane link and pool sweep (24 after the last report, or
        the timeout), model beats and tag (about 10), re-seed (96) and the tap
        latency (9). The bench measures 194 cycles.
+
+Hold margins
+~~~~~~~~~~~~
+
+The sign-off and flat timing judge hold at FF on the extracted wires, with
+the SDC's 8 ps of uncertainty and 5% OCV. The flow repairs hold earlier, at
+the tree stage on placement estimates, at global route on the global routes
+and in the ECO on the extracted wires, so each repair adds a margin. Each
+class of path gets the margin that covers what its judge sees and the
+repair does not. Two things make up that margin: how much higher the
+repair's wire estimate reads the hold slack than the extracted wires do,
+and, for paths that cross a lane's edge or start at a port, how much worse
+flat timing reads them than the top on the lanes' views.
+
+The first part was measured on release 1.1's final top with
+``scripts/hold_gap.tcl``, which reads every endpoint's hold slack at FF in
+the 800G mode on the sign-off's extraction and on the tree stage's placement
+estimate. The table gives the estimate's excess, in ps, by endpoint class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Median
+     - 90%
+     - 97.5%
+     - 99%
+     - Largest
+   * - SI pins of the top's scan flops
+     - 6,030
+     - 0.1
+     - 2.3
+     - 5.7
+     - 8.4
+     - 27.8
+   * - Other endpoints of the top's registers
+     - 6,053
+     - 0.1
+     - 6.6
+     - 15.3
+     - 18.4
+     - 48.5
+   * - Lane input pins
+     - 1,288
+     - -2.7
+     - 1.0
+     - 11.1
+     - 25.3
+     - 95.7
+   * - Output ports
+     - 1,086
+     - 5.7
+     - 11.0
+     - 37.0
+     - 42.2
+     - 66.5
+
+The tree stage's margin for a class is the 97.5% figure, rounded. The
+remaining 2.5% are repaired at global route and in the ECO, on better wires.
+The global route's margins are two thirds of the tree stage's, the ratio that
+the flow's single margin had (10 ps against 15); this ratio was not
+measured. The ECO keeps 8 ps for every class, because its first round's
+reroute moved the hold of untouched paths by up to 9 ps in the fifth routed
+top, and its second round repairs any miss at zero margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Left out by the sign-off and flat timing
+     - Repair margin, tree / global route / ECO
+   * - Scan shift hops inside the top
+     - Nothing. The shift mode times every hop on the same netlist and
+       extraction, and both flops are the top's, so flat timing reads the
+       same slack.
+     - 6 / 4 / 8 ps
+   * - Functional paths inside the top, paths out of the lanes, outputs
+     - Nothing for paths inside the top. For paths out of a lane, the lane's
+       view keeps one (the slowest) path per output, which flat timing read
+       6.2 ps faster on the fourth routed top. The flow's repairs take the
+       lanes' arcs with an early derate of 0.92 in place of 0.95 for that.
+     - 15 / 10 / 8 ps
+   * - Paths into the lanes
+     - Flat timing takes the ports' reference from every register of the
+       hierarchy, which lies 14.6 ps earlier at FF than the top's own
+       registers, and reads the lane's input hold requirement 4.1 ps worse
+       than the view (fifth routed top). The flow's repairs put 6 ps more
+       hold uncertainty on the lanes' clock pins, and tighten the clk_dsp
+       inputs' hold budgets by 15 ps.
+     - 11 / 7 / 8 ps
+   * - Ports
+     - The ports' reference, as for the paths into the lanes. The inputs'
+       15 ps comes on top of the margin of the class of the path's
+       endpoint.
+     - the endpoint's class
+
+The classes are repaired one at a time, with the other classes' endpoints
+held false for hold, so that each margin reaches its own class only. The
+top's scan chains are stitched by clock leaf after the tree is built, so
+that most shift hops join two flops of one leaf and meet hold without a
+buffer.

@@ -55,7 +55,7 @@ reason = "each reset is released through its own reset synchronizer"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by location after synthesis, and stitched again by clock leaf once the clock tree is built"
 
 [power]
 mode = "func800"

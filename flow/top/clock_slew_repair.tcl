@@ -8,36 +8,43 @@
 # its nets for the kit's 320 ps limit, not for the project's.
 #
 # Every clock input of the trees (buffers, gates and registers) whose slew
-# at SS, on placement estimates, is over the target is repaired here, before
-# the lanes and the registers are balanced:
+# at SS or FF, on placement estimates, is over its target is repaired here,
+# once before the lanes and the registers are balanced and once after, for
+# the balance's delay buffers:
 # - a net whose loads over 40 um from its driver are three or fewer (a long
 #   wire to the outer gates, or a leaf with a few far registers) gets a
 #   buffer halfway to them, which drives them;
 # - any other net gets a BUFx24 as its driver, whose output resistance is
-#   half a BUFx12's (the wire's share of these nets' slew is small);
+#   half a BUFx12's;
 # - a net whose driver is a BUFx24 already, with more than three loads,
 #   gets a clone of its driver, which takes the half of the loads on the far
 #   side of the median along the net's longer axis, and stands halfway from
 #   the driver to their centroid (at the centroid, its own input wire became
 #   the next net over the target).
 #
-# Wire RC: the platform's clock estimate (M5, 19.3 ohm/um) read half the
-# extracted slew: in the fifth routed top the repair left
-# clknet_3_4_0_clk_dsp_regs at 59.7 ps on estimates, and extraction gave
-# 116 ps (3.49 kOhm over 76 um from driver to far load). Over the 96 clock
-# nets of that top with more than 30 um of half-perimeter, the extracted
-# resistance was 36.7 ohm and the capacitance 0.186 fF per um of
-# half-perimeter (medians; 20.6 and 63.2 ohm at the 10th and 90th
-# percentiles). The repair estimates with those figures and a target of
-# 70 ps at SS, 81% of the limit. Register clock pins are repaired too: two
-# of them (u_pm_hs/u_code_sync, 70 um from their leaf buffer) were over the
-# sign-off's 60 ps at TT in that top.
+# Targets: the limits of make clock-slew (86.6 ps at SS, 46.6 ps at FF, the
+# sign-off's 60 ps at TT scaled by the tree buffer's transition), less 5%.
+# On the sixth routed top 20 of the 26 pins that the ECO had to repair were
+# over at FF only: their slew is set by the wire, which is the same at every
+# corner, so the FF limit binds where the SS target of 70 ps alone let them
+# pass.
 #
-# Needs block and the slow corner loaded. Leaves the tree's wire RC on M5,
-# as the callers set it.
+# Wire RC: over the 96 clock nets of the fifth routed top with more than
+# 30 um of half-perimeter, the extracted resistance per um of half-perimeter
+# was 36.7 ohm at the median and 63.2 ohm at the 90th percentile, and the
+# capacitance 0.186 fF (median). The repair estimates with the medians. With
+# the 90th percentile it added 73 buffers, 54 clones and 42 stronger drivers
+# (14, 9 and 11 before), and the outer lanes' branches then came too late
+# for the lane balance. The worst net of the sixth routed top,
+# clknet_5_23_0_clk_dsp_regs, read 68.9 ps at SS on the medians and 106 ps
+# at SS and 99 ps at FF extracted. Its wire sets most of its slew, which is
+# the same at FF, where the target is 44.3 ps.
+#
+# Needs block and the slow and fast corners loaded. Leaves the tree's wire
+# RC on M5, as the callers set it.
 
-set clock_slew_target 70.0
-set clock_slew_rounds 6
+set clock_slew_targets {slow 82.3 fast 44.3}
+set clock_slew_rounds 8
 set_wire_rc -clock -resistance 0.0367 -capacitance 0.186
 
 # Buffer, gate and register clock inputs on the trees, as odb pins
@@ -68,8 +75,21 @@ proc pin_name {pin} {
   return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
-proc pin_slew_slow {pin} {
-  return [get_property [get_pins [pin_name $pin]] slew_max]
+# Worst slew, rise or fall, at a pin in one corner
+proc pin_slew_at {pin corner} {
+  array set keys [list -scenes $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [[get_pins [pin_name $pin]] vertices] {
+    foreach rf {rise fall} {
+      set text [$vertex slew_scenes_string $rf $scenes max 0 3]
+      if {![string is double -strict $text]} {
+        error "clock_slew_repair: no slew at [pin_name $pin] in $corner ($text)"
+      }
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
 }
 
 proc inst_centre {inst} {
@@ -128,25 +148,31 @@ proc clone_driver {net loads index} {
   return [llength $far]
 }
 
-set clock_slew_clones 0
-set clock_slew_swaps 0
+# Count on from an earlier pass, so that new names stay unique
+foreach counter {clock_slew_clones clock_slew_swaps clock_slew_buffers} {
+  if {![info exists $counter]} {
+    set $counter 0
+  }
+}
 set clock_slew_strong BUFx24_ASAP7_75t_L
-set clock_slew_buffers 0
 for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
   estimate_parasitics -placement
   # bring the slews up to date
   sta::worst_slack_cmd max
   set over {}
-  set worst 0.0
+  set worst {slow 0.0 fast 0.0}
   foreach pin [tree_buffer_loads] {
-    set slew [pin_slew_slow $pin]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $clock_slew_target} {
-      dict lappend over [[$pin getNet] getName] $pin
+    foreach corner {slow fast} {
+      set slew [pin_slew_at $pin $corner]
+      dict set worst $corner [expr {max([dict get $worst $corner], $slew)}]
+      if {$slew > [dict get $clock_slew_targets $corner]} {
+        dict lappend over [[$pin getNet] getName] $pin
+      }
     }
   }
-  puts [format "clock_slew_repair: round %d, %d nets with buffer, gate or register clock inputs over %.0f ps at SS, worst %.1f ps" \
-    $round [dict size $over] $clock_slew_target $worst]
+  set over [dict map {net pins} $over {lsort -unique $pins}]
+  puts [format "clock_slew_repair: round %d, %d nets with buffer, gate or register clock inputs over %.1f ps at SS or %.1f ps at FF, worst %.1f / %.1f ps" \
+    $round [dict size $over] [dict get $clock_slew_targets slow] [dict get $clock_slew_targets fast] [dict get $worst slow] [dict get $worst fast]]
   if {[dict size $over] == 0} {
     break
   }
@@ -191,7 +217,7 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
       incr clock_slew_buffers
       set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
       set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [lmap pin $far {pin_name $pin}]] \
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap pin $far {get_pins [pin_name $pin]}] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clkslew_$clock_slew_buffers -net_name clkslew_${clock_slew_buffers}_out
       foreach new_net [$block getNets] {
@@ -223,5 +249,5 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
   }
   detailed_placement
 }
-puts "clock_slew_repair: $clock_slew_buffers buffers added on long wires, $clock_slew_swaps drivers made $clock_slew_strong, $clock_slew_clones cloned"
+puts "clock_slew_repair: $clock_slew_buffers buffers added on long wires, $clock_slew_swaps drivers made $clock_slew_strong, $clock_slew_clones cloned, in this stage so far"
 set_wire_rc -clock -layer M5

@@ -271,20 +271,42 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: north copies at %.1f ps (SS) and %.1f ps (FF) after %d delay buffers; registers' mean %.1f ps and %.1f ps" \
   [north_arrival slow] [north_arrival fast] $delays $mean_slow [mean_clock_arrival clk_dsp fast]]
+
+# Repair the clock slew again, for the balance's delay buffers
+source $::env(REPO_ROOT)/flow/top/clock_slew_repair.tcl
+estimate_parasitics -placement
+puts [format "cts: registers' mean %.1f ps (SS) and %.1f ps (FF) after the second slew repair" \
+  [mean_clock_arrival clk_dsp slow] [mean_clock_arrival clk_dsp fast]]
+
+# Stitch the chains again by clock leaf
+#
+# The placement stage stitched them along a serpentine, which crossed from
+# one leaf to another at 4,960 of the 6,025 hops between two of the top's
+# flops on the sixth routed top; those hops carried 3,068 hold buffers and
+# the 1,065 hops inside a leaf 6. The chains keep their lengths and ports.
+source $::env(REPO_ROOT)/flow/common/scan_swap.tcl
+source $::env(REPO_ROOT)/flow/common/scan_stitch.tcl
+source $::env(REPO_ROOT)/flow/common/scan_leaf.tcl
+set synchronizers [module_paths $build/synth/equ_top.v {equ_sync equ_reset_sync}]
+stitch_scan_chains_by_leaf {{clk_dsp 0 4} {clk_pm 4 1}} $build/cts/scan_chains.txt fast $synchronizers
+estimate_parasitics -placement
 report_corners "cts before repair" $build/cts/timing_before_repair.txt
 
 # Repair setup and hold at both corners
 #
 # scan_en is released for the repair so that the scan chains get hold
-# buffers too, and test_mode for the slew repair of its net. The hold margin
-# covers the change from estimated to extracted wires; the route stage adds
-# more on the functional paths. A margin of 30 ps here, with the scan paths
-# included, asked for over 9,900 buffers and stopped at the resizer's limit.
+# buffers too, and test_mode for the slew repair of its net. The hold
+# margins cover the change from placement estimates to extracted wires, by
+# class: on release 1.1's final top, the estimates read the hold slack at FF
+# too high by at most 5.7 ps at 97.5% of the top's SI pins, 11.1 ps at the
+# lanes' inputs and 15.3 ps at the other endpoints (scripts/hold_gap.tcl).
+# The route stage and the ECO repair what the last 2.5% leave.
+source $::env(REPO_ROOT)/flow/top/hold_repair.tcl
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold_by_class {scan 6 lane 11 top 15}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repairs

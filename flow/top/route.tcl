@@ -37,11 +37,16 @@ report_corners "global route" $build/route/timing_global.txt
 #
 # Slew and load are repaired with 20% margins, since one load and the long
 # test_mode net missed at sign-off's extraction in the first routed top.
+#
+# The hold margins are two thirds of the tree stage's, class by class, as
+# the single margin was before (10 ps against 15), since the global routes
+# are nearer to the extracted wires than the placement's estimate.
+source $::env(REPO_ROOT)/flow/top/hold_repair.tcl
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold_by_class {scan 4 lane 7 top 10}
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair hold in the 400G mode as well
@@ -55,7 +60,7 @@ set_case_analysis 0 [get_ports scan_en]
 read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func400.sdc
 source $::env(REPO_ROOT)/flow/top/lane_derate.tcl
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold_by_class {scan 4 lane 7 top 10}
 set_case_analysis 0 [get_ports scan_en]
 
 

@@ -72,8 +72,11 @@ Before placement, every `DFFHQNxN` is replaced by `SDFHxN` of the same Vt,
 apart from the flops of `equ_sync` and `equ_reset_sync`. The clamp enable
 and the reset synchronizers have an asynchronous reset and are not
 affected. SE is tied to `scan_en`. After global placement the lane's flops
-are stitched by location into its four chains. The top's own chains are not
-stitched yet, and each of its scan flops feeds its SI from its own QN.
+are stitched by location into its four chains. The top's five chains (four
+on `clk_dsp`, one on `clk_pm`) are stitched by location after its global
+placement, and stitched again by clock leaf once its clock tree is built
+(`flow/common/scan_leaf.tcl`), so that most shift hops join two flops of
+one leaf. Chain lengths and ports stay as they were.
 
 Each placement script stops with a non-zero exit on any of these:
 
