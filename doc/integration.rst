@@ -280,9 +280,10 @@ Release 1.1 is commit ``54a328f``. ``make -j4 signoff JOBS=12
 SIGNOFF_FLAGS=--release`` at that commit gave SIGNOFF PASS with the release
 bars at both levels, and every one of the project's own checks passed, on
 a build whose stages were all up to date by their content stamps. The
-clean-checkout run of the same flow was stopped by the machine running out
-of memory, so the design is not yet signed off by a run from an empty
-build. The lane is byte for byte release 1.0's, and the top is release
+first clean-checkout run of the same flow was stopped by the machine running
+out of memory. The second rebuilt the lane byte for byte and gave SIGNOFF
+PASS at ``equ_lane``, but ended in the top's ECO when the session did, so the
+design is not yet signed off by a run from an empty build. The lane is byte for byte release 1.0's, and the top is release
 1.0's sixth layout through an ECO that buffers 11 clock pins. The hand-off
 views of the release are those listed above, built by ``make handoff`` from
 its final databases and checked as described. Its state, with the run of

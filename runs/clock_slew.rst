@@ -122,6 +122,20 @@ and lets one buffer span 70 um, where the wire's resistance rules; a wider
 rule on those levels or a shorter span is the tree stage's fix, left for
 the next release.
 
+The tree stage after release 1.1
+--------------------------------
+
+Since ``78faf69`` the tree stage's repair judges every tree pin at SS and
+at FF against the check's limits less 5% (82.3 and 44.3 ps), and runs
+again after the lane balance. On its first run the tree still missed the
+limits before the ECO's repair on the extracted wires, with 13 pin and
+corner pairs on 8 nets (1 at SS) where release 1.1 had 26 on 11 (6 at SS),
+and the ECO added 8 buffers (11 before). On those pins the extracted slew
+at FF is about twice the tree stage's estimate: the estimate cannot see
+that the routes of the upper tree levels run about twice their span.
+``area_power_recovery.rst`` gives the figures. The fix belongs to the
+routing of those nets, and is not made yet.
+
 Fourth attempt: repair on the extracted wires in the ECO (scratch run)
 ----------------------------------------------------------------------
 

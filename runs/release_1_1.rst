@@ -313,11 +313,87 @@ build shows every check fail on its bad input; views written as in release
 1.0 fail the comparison at FF by up to 180.3 ps (output hold of
 ``scan_out[36]``) and 33.4 ps (input setup of ``bin_x[164]``).
 
+Clean-checkout run, second attempt
+----------------------------------
+
+A clean clone of ``54a328f`` with an empty build (``build`` linked to an
+empty folder, ``HOME`` empty) started ``make -j4 signoff JOBS=12
+SIGNOFF_FLAGS=--release`` at 22:29 UTC on the 26th, with nothing else on
+the machine but report scripts and, from 22:58, a rebuild of the top from
+its tree stage in another build at the lowest CPU priority. Its stage
+times, from its ``build/stage_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Wall time
+   * - ``lane-synth``, ``lane-floorplan``, ``lane-place``, ``lane-abstract``
+     - 22:49
+     - 4 min 25 s, 15 s, 14 min 17 s, 58 s
+   * - ``top-synth``, ``top-floorplan``, ``top-place``
+     - 23:05
+     - 1 min 54 s, 20 s, 13 min 51 s
+   * - ``lane-cts``, ``lane-route``, ``lane-detail``
+     - 23:50
+     - 3 min 34 s, 11 min 14 s, 47 min 12 s
+   * - ``lane-eco``, ``lane-final``, ``lane-views``
+     - 00:32
+     - 32 min 10 s, 3 min 45 s, 5 min 51 s
+   * - ``signoff-lane``
+     - 01:00
+     - 34 min 19 s
+   * - ``top-cts``, ``top-route``
+     - 01:25
+     - 23 min 18 s, 29 min 48 s
+   * - ``top-detail``
+     - 02:46
+     - 81 min 00 s
+   * - ``top-eco``
+     - not ended
+     - started 02:46, in its first round's detailed route when the session
+       ended
+
+The lane's sign-off from the clean checkout gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS equ_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every check passing as in the release run above. The rebuilt lane is
+byte for byte release 1.1's: its final DEF and netlist and its three timing
+views equal those of the release run's build (``cmp``), its SPEF differs
+only in its date line, and ``strmcmp`` finds no difference between the two
+GDS files. The top's placed, tree and routed databases and its global
+route guides equal those of the release run's build too, and the ECO's
+first round read the same extraction (the SPEF differs in its date line
+only) and logged the same figures:
+
+.. code-block:: text
+
+   eco before: setup at SS WNS -6.6 ps TNS -38.2 ps, hold at FF WNS 3.5 ps TNS 0.0 ps
+   eco_clock_slew: 6589 clock inputs, 26 pin and corner pairs over the repair's bar on 11 nets
+   eco_clock_slew: 11 buffers added
+   eco: 92 cells changed, 946 nets to reroute
+
+The session ended during that round, so the run reached neither the top's
+final stage nor its sign-off. The lane's stages took 2 h 3 min, and the top's
+tree, global and detailed routes 2 h 14 min beside the other run; with the
+ECO (about 1 h 40 min in the release run), the final stage, the top's
+sign-off (67 min) and the checks after it, a whole run takes about 7 hours
+here, longer than a session. Every finished stage keeps its content stamp
+in that clone's build, so the same command in the same clone goes on from
+the top's ECO.
+
 What this run does not show
 ---------------------------
 
-It does not show that the flow rebuilds release 1.1 from an empty build:
-that run was stopped by the machine, and the design is not signed off
-until it passes (``signoff/pending``). The flow repeats exactly at its
-pinned thread counts, which release 1.0's clean run showed for every stage
-up to the top's ECO, but the ECO of ``9a4ecd5`` has run once only.
+It does not show that the flow rebuilds release 1.1 from an empty build.
+The first clean run was stopped by the machine; the second rebuilt and
+signed off the lane and rebuilt the top byte for byte up to its detailed
+route, and ended with the session in the top's ECO. The design is not
+signed off until such a run passes at both levels (``signoff/pending``).
+The flow repeats exactly at its pinned thread counts, which both clean
+runs showed for every stage up to the top's ECO, but the ECO of
+``9a4ecd5`` has run to its end once only.

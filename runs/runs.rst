@@ -384,3 +384,35 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 5,974.0
      - both levels SIGNOFF PASS with ``--release``; every own check passes,
        clock slew included; 1 h 55 min (``release_1_1.rst``)
+   * - ``78faf69``
+     - top tree stage: chains stitched again by clock leaf, hold repair by
+       path class, slew repair at SS and FF (placement estimates)
+     - +10.1 / 0
+     - +11.0
+     - n/a
+     - n/a
+     - 39,323
+     - 5,624.7
+     - 1,208 hold buffers where release 1.1's tree stage put 3,987; 5,638
+       of the 6,025 shift hops inside one leaf (``area_power_recovery.rst``)
+   * - ``78faf69``
+     - top global route, repaired (global routes)
+     - -2.5 / -2.5
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 298 hold buffers (release 1.1: 1,304)
+   * - ``78faf69``
+     - top detailed route, then ECO round 1 (extracted)
+     - +6.4 / 0 before the ECO
+     - -16.6 before the ECO
+     - 0
+     - 1 after the detailed route, 183 after the ECO's full reroute
+     - 39,903 after the detailed route
+     - 5,694.6
+     - the tree still misses its slew limit before the ECO (13 pin and
+       corner pairs on 8 nets, 1 at SS), its routes reading twice the
+       estimate; the ECO's incremental route stopped on DRT-1231 and its
+       fallback left 183 markers; not signed off

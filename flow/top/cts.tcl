@@ -282,8 +282,9 @@ puts [format "cts: registers' mean %.1f ps (SS) and %.1f ps (FF) after the secon
 #
 # The placement stage stitched them along a serpentine, which crossed from
 # one leaf to another at 4,960 of the 6,025 hops between two of the top's
-# flops on the sixth routed top; those hops carried 3,068 hold buffers and
-# the 1,065 hops inside a leaf 6. The chains keep their lengths and ports.
+# flops on the sixth routed top. Those hops carried 3,068 hold buffers, and
+# the 1,065 hops inside a leaf carried 6. The chains keep their lengths and
+# ports.
 source $::env(REPO_ROOT)/flow/common/scan_swap.tcl
 source $::env(REPO_ROOT)/flow/common/scan_stitch.tcl
 source $::env(REPO_ROOT)/flow/common/scan_leaf.tcl

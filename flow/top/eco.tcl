@@ -207,17 +207,68 @@ global_route -end_incremental
 
 # Route the changed nets in detail
 #
-# If the router still stops on a net that it kept, every wire is destroyed
-# and the whole block is routed again on the same guides.
+# The router can stop on a pin that a new neighbour has left without an
+# access point (DRT-1231), on a net that it kept. The wires of every net on
+# the cells within 2 um of that pin are then destroyed as well, and the route
+# is tried again, up to five times. On the first layout with the chains
+# stitched by leaf, destroying every wire instead left 183 markers where the
+# detailed route stage had left one. That remains the last resort, with the
+# detailed route stage's 20 iterations.
+proc eco_blocked_pin {log_file} {
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set pin ""
+  foreach {match name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set pin $name
+  }
+  return $pin
+}
+
+proc eco_free_around {pin_name distance} {
+  global block
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    return -1
+  }
+  set margin [ord::microns_to_dbu $distance]
+  set box [$inst getBBox]
+  set freed 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] + $margin < [$box xMin] || [$other_box xMin] - $margin > [$box xMax]
+        || [$other_box yMax] + $margin < [$box yMin] || [$other_box yMin] - $margin > [$box yMax]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
 set_thread_count 12
-if {[catch {detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1} message]} {
+set route_attempts 0
+while {[catch {detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1} message]} {
+  incr route_attempts
+  set pin_name [eco_blocked_pin $build/route/${eco_tag}.log]
+  set freed [expr {$pin_name eq "" ? -1 : [eco_free_around $pin_name 2.0]}]
+  if {$route_attempts <= 5 && $freed > 0} {
+    puts "eco: detailed route stopped ($message) at $pin_name, $freed nets around it to route again"
+    continue
+  }
   puts "eco: detailed route stopped ($message), routing every net again"
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1
+  detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1
+  break
 }
 set_thread_count $::env(NUM_CORES)
 

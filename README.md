@@ -25,9 +25,26 @@ the build of this checkout, whose stages were all up to date by their
 content stamps, and not from a clean checkout: the clean-checkout run of the
 same flow (`9a4ecd5`) was killed by the kernel's out-of-memory killer in the
 lane's detailed route, while other runs of this release's work filled the
-machine. The design is therefore not signed off until a `make signoff` from
-a clean checkout passes. The figures below are from release 1.1's run where
+machine. A second clean-checkout run of `54a328f` rebuilt the lane byte
+for byte and gave SIGNOFF PASS at `equ_lane` with `--release`, and rebuilt
+the top byte for byte through its detailed route, but the whole run takes
+about seven hours on this machine and it ended during the top's ECO, when
+the session did. The design is therefore not signed off until a `make
+signoff` from a clean checkout passes at both levels. The figures below are from release 1.1's run where
 they name it.
+
+The commits after release 1.1 change the top's tree stage to recover area:
+its scan chains are stitched again by clock leaf, hold is repaired with a
+margin for each class of path, and the clock slew repair judges FF as well
+as SS (`78faf69`, `runs/area_power_recovery.rst`). On their first run,
+in which a name-matching fault (since fixed) still gave nearly every SI pin
+the 15 ps margin of other endpoints, the tree stage put 1,208 hold buffers
+where release 1.1's put 3,987, and the
+top had 39,903 cells after its detailed route against 43,656, but that
+run's ECO left 183 route markers, and its rerun with a narrower fallback
+for the router had not finished when the session ended. `make signoff` at
+the latest commit is therefore not known to pass, and release 1.1 stays
+the current release.
 
 Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
 checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
@@ -75,7 +92,7 @@ power and IR figures.
 | Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +6.3 ps / +8.0 ps after two rounds: 11 BUFx12 in front of the clock pins over their slew limits in the first, the setup and hold that they cost repaired in the second | `runs/clock_slew.rst`, `54a328f` |
 | Top detailed route | 0 markers | 0 after the route, 0 after each ECO round | `runs/top_backend.rst`, `54a328f` |
 | Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release`, 30 checks (DRC on 408 of the die's 2,040 windows, the tool's sample; LVS by tracing, routing, slack, clocks, electrical, ir, levels, goals and record among them) | `runs/release_1_1.rst`, `54a328f` |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not made for release 1.1: the clean-checkout run was killed by the out-of-memory killer in the lane's detailed route; on this checkout's up-to-date build the same command gave SIGNOFF PASS at both levels with every own check passing, in 1 h 55 min (release 1.0's clean run: 5 h 49 min, clock slew failing) | `runs/release_1_1.rst`, `54a328f` |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not completed for release 1.1: the second clean-checkout run gave SIGNOFF PASS at `equ_lane` with `--release` and a byte-identical lane, and a byte-identical top through its detailed route, and ended in the top's ECO when the session did (the first was killed for memory); on this checkout's up-to-date build the same command gave SIGNOFF PASS at both levels with every own check passing, in 1 h 55 min | `runs/release_1_1.rst`, `54a328f` |
 | Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +2.0 ps at SS, hold +7.0 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/release_1_1.rst`, `54a328f` |
 | Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 46.2 ps at most, worst register clock pin 38.9 ps at TT (`u_clamp_en4_north`; 50.2 ps on the sixth layout) | `runs/release_1_1.rst`, `54a328f` |
 | Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 304 ps at SS, worst load 18.1 fF | `runs/release_1_1.rst`, `54a328f` |
@@ -118,15 +135,26 @@ flat timing at any port (`make handoff`, `runs/handoff_views.rst`).
 Open:
 
 - Sign-off from a clean checkout: release 1.1's `make signoff` passed on
-  this checkout's up-to-date build, not from an empty one. The clean run of
-  the same flow was killed by the out-of-memory killer in the lane's
-  detailed route, which needs about 20 GB, while the ECO of this release
-  (15 to 18 GB) and three flat timing sessions of the view checks (7 GB
-  each) ran beside it. The design is signed off only once that run passes;
-  it takes 4 to 6 hours and needs the machine to itself.
+  this checkout's up-to-date build, not from an empty one. A clean run of
+  `54a328f` passed the lane's sign-off and rebuilt the lane and the top's
+  stages through its detailed route byte for byte, but ended in the top's
+  ECO when the session did: the lane took 2 hours, the top's tree and
+  routes 2 h 14 min, and the ECO, the final stage and the top's sign-off
+  take about 3 more, so a whole run is longer than a session. Its build
+  keeps its content stamps, and the same command in the same clone goes on
+  from the top's ECO. The design is signed
+  off only once such a run passes at both levels.
+- The area recovery after release 1.1 (`runs/area_power_recovery.rst`):
+  its first run cut the tree stage's hold buffers from 3,987 to 1,208,
+  but the ECO's incremental route stopped on a pin without access
+  (DRT-1231) and its fallback left 183 markers; the ECO's second round,
+  the sign-off, the scan shift simulation through the new chains and the
+  power figures are still to run.
 - The clock tree stage still leaves wire-bound nets for the ECO to repair:
-  11 buffers on release 1.1's layout, on nets of up to 143 um of
-  minimum-width M4 and M5 (`runs/clock_slew.rst`).
+  8 buffers on the recovery's first layout (11 on release 1.1's), on upper
+  tree nets whose routes run about twice their span, so that their
+  extracted slew is twice the tree stage's estimate
+  (`runs/clock_slew.rst`).
 - Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
   hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
   layout, after the ECO's clock slew buffers and the repairs that followed
