@@ -186,8 +186,19 @@ The ECO now follows the known remedy for DRT-1231: it reads the blocked
 pin from its log, destroys the wires of every net on the cells within 2 um
 of it, and routes again, up to five times, before it routes every net with
 the detailed route stage's 20 iterations. The ECO was started again with
-that change; it had not reached the point of the first stop when the
-session ended, so the change has not run yet.
+that change and stopped on the same pin, but the handler did not find the
+pin and fell back to routing every net:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_pool/multiple\[2\]\[22\]$_DFF_P_/SI does not have access point
+   eco: detailed route stopped (DRT-1231), routing every net again
+
+The same regular expression finds the pin in the finished log, and the
+database holds the cell under that name, so the log was most likely not yet
+written out when the handler read it. The message now names the pin that
+it found and the nets that it freed. The remedy needs a source of the pin
+that does not depend on the log's buffering, and is open.
 
 What was not run
 ----------------

@@ -261,7 +261,7 @@ while {[catch {detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbo
     puts "eco: detailed route stopped ($message) at $pin_name, $freed nets around it to route again"
     continue
   }
-  puts "eco: detailed route stopped ($message), routing every net again"
+  puts "eco: detailed route stopped ($message), blocked pin \"$pin_name\", $freed nets freed, routing every net again"
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

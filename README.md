@@ -41,8 +41,9 @@ in which a name-matching fault (since fixed) still gave nearly every SI pin
 the 15 ps margin of other endpoints, the tree stage put 1,208 hold buffers
 where release 1.1's put 3,987, and the
 top had 39,903 cells after its detailed route against 43,656, but that
-run's ECO left 183 route markers, and its rerun with a narrower fallback
-for the router had not finished when the session ended. `make signoff` at
+run's ECO left 183 route markers after its router stopped on a pin
+without access, and a rerun with a narrower fallback did not find that pin
+in its log and routed every net again. `make signoff` at
 the latest commit is therefore not known to pass, and release 1.1 stays
 the current release.
 
