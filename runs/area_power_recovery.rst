@@ -209,7 +209,8 @@ What was not run
 - The scan shift simulation through the new chains was started on the
   netlist of the detailed route stage (``scripts/scan_shift_sim.sh`` with
   the tree stage's chain list and the lane's), and had shifted 1,280 of its
-  1,634 cycles when the session ended, without a result.
+  1,634 cycles, with no FAIL line printed, when the session ended. It gave
+  no verdict.
 - Power and leakage: the sign-off's power check did not run on this
   layout, so no saving in leakage is claimed. The 3,753 fewer cells after
   detailed route compare with 3,785 fewer hold buffers inserted by the tree
