@@ -214,12 +214,9 @@ global_route -end_incremental
 # stitched by leaf, destroying every wire instead left 183 markers where the
 # detailed route stage had left one. That remains the last resort, with the
 # detailed route stage's 20 iterations.
-proc eco_blocked_pin {log_file} {
-  set handle [open $log_file]
-  set text [read $handle]
-  close $handle
+proc eco_blocked_pin {route_text} {
   set pin ""
-  foreach {match name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+  foreach {match name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_text] {
     set pin $name
   }
   return $pin
@@ -253,9 +250,21 @@ proc eco_free_around {pin_name distance} {
 
 set_thread_count 12
 set route_attempts 0
-while {[catch {detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1} message]} {
+# The router's messages are read from a copy that the logger keeps while it
+# runs: its log file is buffered, and at the time of the error does not yet
+# hold the message (the first run with this fallback found no pin in it).
+proc eco_detailed_route {args} {
+  global route_text
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set route_text [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+}
+while {[catch {eco_detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1} message]} {
   incr route_attempts
-  set pin_name [eco_blocked_pin $build/route/${eco_tag}.log]
+  set pin_name [eco_blocked_pin $route_text]
   set freed [expr {$pin_name eq "" ? -1 : [eco_free_around $pin_name 2.0]}]
   if {$route_attempts <= 5 && $freed > 0} {
     puts "eco: detailed route stopped ($message) at $pin_name, $freed nets around it to route again"
