@@ -62,7 +62,7 @@ top-cts: top-place lane-views
 	  $(TOP_GPL_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(KIT_BUILD)/fakeregfile_64x64.lib $(REPO_ROOT)/flow/top/cts.tcl \
 	  $(REPO_ROOT)/flow/top/lane_balance.tcl $(REPO_ROOT)/flow/top/north_nets.tcl $(REPO_ROOT)/flow/top/clock_slew_repair.tcl \
 	  $(REPO_ROOT)/flow/top/lane_derate.tcl $(REPO_ROOT)/flow/common/scan_swap.tcl $(REPO_ROOT)/flow/common/scan_stitch.tcl \
-	  $(REPO_ROOT)/flow/common/scan_leaf.tcl \
+	  $(REPO_ROOT)/flow/common/scan_leaf.tcl $(REPO_ROOT)/flow/top/keepout_tree.tcl \
 	  $(REPO_ROOT)/flow/top/hold_repair.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/cts && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/cts/cts.log $(REPO_ROOT)/flow/top/cts.tcl"

@@ -69,6 +69,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # Legalize the clock buffers
 detailed_placement
 
+# Buffer the tree nets across the keep-out K at its corners
+source $::env(REPO_ROOT)/flow/top/keepout_tree.tcl
+buffer_keepout_crossings
+detailed_placement
+
 # Branch to the north copies
 #
 # A chain of the tree's buffers, at most 50 um apart, runs from the clock
