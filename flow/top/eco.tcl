@@ -110,6 +110,46 @@ if {$eco_round == 1 && [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""
   source $::env(ECO_EDITS)
 }
 
+# Repair hold at the endpoints that miss on the extracted wires
+#
+# Endpoints with 2 ps or more are held false for hold, and the rest are
+# repaired to 8 ps. The 2 ps cover the difference between the flow's
+# extraction and the sign-off's (hold at FF +8.0 against +7.0 ps on release
+# 1.1's final top), and the 8 ps the reroute of neighbouring nets, after
+# which the second round repairs any miss. With the tree stage's margins by
+# class, the ECO's first run repaired 309 endpoints to 8 ps where 78 missed,
+# and the buffers for the margin alone sat in the crowded north part of the
+# strip, where its route then left 195 markers.
+proc eco_repair_hold_misses {threshold margin} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner fast -format end -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_min $threshold
+  set text [sta::redirect_string_end]
+  set met {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\(([^)]*)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\(MET\)\s*$} $line -> name kind slack]} {
+      # a register's name holds escaped brackets, a bus pin's or port's plain ones
+      set command [expr {$kind in {input output inout} ? "get_ports" : "get_pins"}]
+      set objects [$command -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $objects] == 0} {
+        set objects [$command -quiet $name]
+      }
+      if {[llength $objects] != 1} {
+        error "eco: endpoint $name matches [llength $objects] objects"
+      }
+      lappend met {*}$objects
+    }
+  }
+  if {[llength $met] == 0} {
+    error "eco: no hold endpoint at $threshold ps or more"
+  }
+  puts [format "eco: %d hold endpoints at %.1f ps or more left as they are, the others repaired to %.1f ps" \
+    [llength $met] $threshold $margin]
+  set_false_path -hold -to $met
+  repair_timing -hold -hold_margin $margin -verbose
+  unset_path_exceptions -hold -to $met
+}
+
 # Repair slew, load, setup and hold on the extracted wires
 #
 # scan_en is released for the hold repair so that the shift paths are
@@ -118,14 +158,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+eco_repair_hold_misses 2.0 8.0
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold in the 400G mode too, whose ports count from other registers
 # (flow/top/route.tcl), then back to the 800G mode
 eco_mode func400
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -verbose
+eco_repair_hold_misses 2.0 8.0
 set_case_analysis 0 [get_ports scan_en]
 eco_mode func800
 
@@ -278,6 +318,60 @@ while {[catch {eco_detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -v
   }
   detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1
   break
+}
+
+# Route again around the markers that the router left
+#
+# Markers that stay through the router's last iterations lie between a new
+# cell's pins, the supply rails and wires that the router kept. The wires
+# of every net on the cells within 2 um of each marker are destroyed and
+# routed again, up to three times.
+proc eco_marker_boxes {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  return $boxes
+}
+
+proc eco_free_boxes {boxes distance} {
+  global block
+  set margin [ord::microns_to_dbu $distance]
+  set freed [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign [lmap value $marker {ord::microns_to_dbu $value}] x1 y1 x2 y2
+      if {[$box xMax] + $margin < $x1 || [$box xMin] - $margin > $x2 || [$box yMax] + $margin < $y1 || [$box yMin] - $margin > $y2} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set freed [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+  return [dict size $freed]
+}
+
+for {set cleanup 1} {$cleanup <= 3 && [drt::detailed_route_num_drvs] > 0} {incr cleanup} {
+  set boxes [eco_marker_boxes $build/route/${eco_tag}_drc.rpt]
+  if {[llength $boxes] != [drt::detailed_route_num_drvs]} {
+    error "eco: [llength $boxes] markers in ${eco_tag}_drc.rpt, [drt::detailed_route_num_drvs] counted by the router"
+  }
+  set freed [eco_free_boxes $boxes 2.0]
+  puts "eco: [llength $boxes] markers left, $freed nets around them to route again (pass $cleanup)"
+  if {[catch {eco_detailed_route -output_drc $build/route/${eco_tag}_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed route stopped ($message) while routing around the markers"
+    break
+  }
 }
 set_thread_count $::env(NUM_CORES)
 
