@@ -462,6 +462,15 @@ at or below the value of its corner. The first routed tops drove the pins
 from ICGx1 cells with 270 to 615 ps of slew at SS, which left flat timing
 44.5 ps short of hold inside lane 3.
 
+The keep-out K blocks M1 to M7, so a tree net whose driver and load lie on
+opposite sides of K is routed around its south side, at about twice the span
+that the tree stage's estimate reads. Seven nets of the upper clk_dsp tree
+crossed K on the first layouts with the leaf stitching, and they were the
+seven nets over the clock slew limits before the ECO. The tree stage puts a
+buffer at K's south corner on the far side of each such net, so that both
+pieces of the net have a shortest path past K and their estimate is the wire
+they get.
+
 Every constant input of the top has a tie cell of its own next to it.
 Synthesis drives some constants through a buffer, which the tie repair does
 not look through and slew repair skips, so the placement stage takes those
@@ -561,9 +570,18 @@ The tree stage's margin for a class is the 97.5% figure, rounded. The
 remaining 2.5% are repaired at global route and in the ECO, on better wires.
 The global route's margins are two thirds of the tree stage's, the ratio that
 the flow's single margin had (10 ps against 15); this ratio was not
-measured. The ECO keeps 8 ps for every class, because its first round's
-reroute moved the hold of untouched paths by up to 9 ps in the fifth routed
-top, and its second round repairs any miss at zero margin.
+measured.
+
+The ECO reads the extracted wires, as the sign-off does, so it repairs only
+the endpoints that come within 2 ps of a miss there. The 2 ps cover the
+difference between the flow's extraction and the sign-off's (hold at FF
++8.0 against +7.0 ps on release 1.1's final top). Those endpoints are
+repaired to 8 ps, because the first round's reroute moved the hold of
+untouched paths by up to 9 ps in the fifth routed top, and the second round
+repairs any new miss the same way. With 8 ps at every endpoint, the ECO of
+the first layout with these margins placed 312 hold buffers for 78
+endpoints under 2 ps, most of them in the crowded north part of the strip,
+and its route left 195 markers there.
 
 .. list-table::
    :header-rows: 1
@@ -575,13 +593,13 @@ top, and its second round repairs any miss at zero margin.
      - Nothing. The shift mode times every hop on the same netlist and
        extraction, and both flops are the top's, so flat timing reads the
        same slack.
-     - 6 / 4 / 8 ps
+     - 6 / 4 ps, and 8 ps under 2 ps in the ECO
    * - Functional paths inside the top, paths out of the lanes, outputs
      - Nothing for paths inside the top. For paths out of a lane, the lane's
        view keeps one (the slowest) path per output, which flat timing read
        6.2 ps faster on the fourth routed top. The flow's repairs take the
        lanes' arcs with an early derate of 0.92 in place of 0.95 for that.
-     - 15 / 10 / 8 ps
+     - 15 / 10 ps, and 8 ps under 2 ps in the ECO
    * - Paths into the lanes
      - Flat timing takes the ports' reference from every register of the
        hierarchy, which lies 14.6 ps earlier at FF than the top's own
@@ -589,7 +607,7 @@ top, and its second round repairs any miss at zero margin.
        than the view (fifth routed top). The flow's repairs put 6 ps more
        hold uncertainty on the lanes' clock pins, and tighten the clk_dsp
        inputs' hold budgets by 15 ps.
-     - 11 / 7 / 8 ps
+     - 11 / 7 ps, and 8 ps under 2 ps in the ECO
    * - Ports
      - The ports' reference, as for the paths into the lanes. The inputs'
        15 ps comes on top of the margin of the class of the path's
