@@ -416,3 +416,30 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
        corner pairs on 8 nets, 1 at SS), its routes reading twice the
        estimate; the ECO's incremental route stopped on DRT-1231 and its
        fallback left 183 markers; not signed off
+   * - ``4b9af03``
+     - top tree stage to ECO round 2, on a build that began empty
+     - +10.1 / 0 after the tree, -0.5 / -0.5 at global route, +2.2 / 0
+       before the ECO
+     - +6.0 after the tree, +4.2 at global route, -18.6 before the ECO
+     - 0
+     - 0 after the detailed route, 195 after the ECO's first round
+     - 39,797 after the detailed route
+     - 5,688.4
+     - the seven tree nets over their slew limits cross the keep-out K and
+       route twice their span; the ECO's 8 ps margin on every endpoint put
+       312 hold buffers in (78 endpoints under 2 ps), most of its 195
+       markers lay around those in the strip, and its second round found
+       new misses; stopped (``area_power_recovery_2.rst``)
+   * - ``4a230f4``, ``1de177c``
+     - top tree stage to ECO, same build
+     - -3.7 / -4.6 after the tree, -0.8 / -0.8 at global route, +3.8 / 0
+       before the ECO
+     - +6.2 after the tree, +3.6 at global route, -4.0 before the ECO
+     - 0
+     - 0 after the detailed route
+     - 41,096 after the detailed route
+     - 5,785.5
+     - the tree nets across K buffered at its corner: no clock pin over at
+       SS before the ECO, 1 at FF; 2,541 hold buffers at the tree stage
+       (1,077 before), 124 at global route (312); the ECO repairs hold only
+       under 2 ps

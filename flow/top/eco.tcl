@@ -121,13 +121,29 @@ if {$eco_round == 1 && [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""
 # and the buffers for the margin alone sat in the crowded north part of the
 # strip, where its route then left 195 markers.
 proc eco_repair_hold_misses {threshold margin} {
+  # cells with an endpoint under the threshold: a false path to one pin of
+  # a cell hides the misses at its other pins from the repair (a D pin at
+  # -5.4 ps went unrepaired while its SI pin was held false)
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner fast -format end -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $threshold
+  set text [sta::redirect_string_end]
+  set missing [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\(([^)]*)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$} $line -> name kind]} {
+      dict set missing [expr {$kind in {input output inout} ? $name : [file dirname $name]}] 1
+    }
+  }
+
+  # endpoints at the threshold or more, on other cells
   sta::redirect_string_begin
   report_checks -path_delay min -corner fast -format end -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_min $threshold
   set text [sta::redirect_string_end]
   set met {}
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+\(([^)]*)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\(MET\)\s*$} $line -> name kind slack]} {
+    if {[regexp {^\s*(\S+)\s+\(([^)]*)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\(MET\)\s*$} $line -> name kind slack]
+        && ![dict exists $missing [expr {$kind in {input output inout} ? $name : [file dirname $name]}]]} {
       # a register's name holds escaped brackets, a bus pin's or port's plain ones
       set command [expr {$kind in {input output inout} ? "get_ports" : "get_pins"}]
       set objects [$command -quiet [string map {[ \\[ ] \\]} $name]]
@@ -143,8 +159,8 @@ proc eco_repair_hold_misses {threshold margin} {
   if {[llength $met] == 0} {
     error "eco: no hold endpoint at $threshold ps or more"
   }
-  puts [format "eco: %d hold endpoints at %.1f ps or more left as they are, the others repaired to %.1f ps" \
-    [llength $met] $threshold $margin]
+  puts [format "eco: %d hold endpoints at %.1f ps or more left as they are, the others of %d cells repaired to %.1f ps" \
+    [llength $met] $threshold [dict size $missing] $margin]
   set_false_path -hold -to $met
   repair_timing -hold -hold_margin $margin -verbose
   unset_path_exceptions -hold -to $met
