@@ -158,3 +158,34 @@ on cheap placement edits, instead of in the routed database. The branches
 are not balanced against it yet. A delay on the sibling branches of each
 buffered net, or a tree built around K, would take most of those hold
 buffers back.
+
+The ECO's first round at ``1de177c`` found no tree pin over its limit at SS
+on the extracted wires, and one at FF:
+
+.. code-block:: text
+
+   eco before: setup at SS WNS 3.8 ps TNS 0.0 ps, hold at FF WNS -4.0 ps TNS -6.8 ps
+   eco_clock_slew: clkkeep_68285/A at fast 51.9 ps (limit 46.6 ps)
+   eco_clock_slew: 6638 clock inputs, 1 pin and corner pairs over the repair's bar on 1 nets
+   eco_clock_slew: 1 buffers added
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 12 cells changed, 158 nets to reroute
+   check: detailed route markers after the ECO passed (0 markers)
+
+Against the second run's first round (15 pairs on 7 nets, 3 pins at SS, hold
+-18.6 ps with TNS -780.7 ps), the tree now meets its slew limit at SS before
+the ECO, and the extracted wires hold few surprises. The second round found
+hold at -5.4 ps (TNS -29.3 ps) at 12 D pins of the pool's lane 5 slots, but
+its repair reported "No hold violations found". A scratch session on the
+same database and extraction showed why: the false path to a cell's SI pin,
+whose slack was 22.7 ps, hid the miss at the same cell's D pin from the
+repair. Holding false only the cells with no endpoint under 2 ps, the
+repair found 18 endpoints and inserted 17 buffers, and the worst hold slack
+rose to +2.2 ps (``81cd527``). The run was stopped in its second round and
+started again from the ECO at ``81cd527``.
+
+The tree stage's and global route's repairs by class (``hold_repair.tcl``)
+hold the SI pins false in the pass of the other endpoints, so the same
+effect leaves the D pins of the top's scan flops to the scan pass, with its
+6 and 4 ps in place of 15 and 10. That is not changed yet, and the ECO
+repairs what it leaves.

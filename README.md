@@ -33,19 +33,21 @@ the session did. The design is therefore not signed off until a `make
 signoff` from a clean checkout passes at both levels. The figures below are from release 1.1's run where
 they name it.
 
-The commits after release 1.1 change the top's tree stage to recover area:
-its scan chains are stitched again by clock leaf, hold is repaired with a
-margin for each class of path, and the clock slew repair judges FF as well
-as SS (`78faf69`, `runs/area_power_recovery.rst`). On their first run,
-in which a name-matching fault (since fixed) still gave nearly every SI pin
-the 15 ps margin of other endpoints, the tree stage put 1,208 hold buffers
-where release 1.1's put 3,987, and the
-top had 39,903 cells after its detailed route against 43,656, but that
-run's ECO left 183 route markers after its router stopped on a pin
-without access, and a rerun with a narrower fallback did not find that pin
-in its log and routed every net again. `make signoff` at
-the latest commit is therefore not known to pass, and release 1.1 stays
-the current release.
+The commits after release 1.1 change the top's tree stage to recover area
+and leakage: its scan chains are stitched again by clock leaf, hold is
+repaired with a margin for each class of path, the tree nets that cross the
+keep-out K get a buffer at K's corner so that the tree stage sees their
+detour, and the ECO repairs hold only where the extracted wires come within
+2 ps of a miss (`runs/area_power_recovery.rst`,
+`runs/area_power_recovery_2.rst`). On this session's build, which began
+empty on a new machine, the top at `1de177c` met the clock slew limits at SS
+before the ECO (one pin over at FF, against 15 pin and corner pairs on 7
+nets before the K buffers), and its ECO's first round placed 2 hold buffers
+and left no route marker. That run's second round missed a hold repair
+behind a false path, fixed at `81cd527`, from which the top's ECO, the
+final stage and the sign-off were started again. Until that run ends and its
+figures are recorded, `make signoff` at the latest commit is not known to
+pass, and release 1.1 stays the current release.
 
 Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
 checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
@@ -137,25 +139,22 @@ Open:
 
 - Sign-off from a clean checkout: release 1.1's `make signoff` passed on
   this checkout's up-to-date build, not from an empty one. A clean run of
-  `54a328f` passed the lane's sign-off and rebuilt the lane and the top's
-  stages through its detailed route byte for byte, but ended in the top's
-  ECO when the session did: the lane took 2 hours, the top's tree and
-  routes 2 h 14 min, and the ECO, the final stage and the top's sign-off
-  take about 3 more, so a whole run is longer than a session. Its build
-  keeps its content stamps, and the same command in the same clone goes on
-  from the top's ECO. The design is signed
-  off only once such a run passes at both levels.
-- The area recovery after release 1.1 (`runs/area_power_recovery.rst`):
-  its first run cut the tree stage's hold buffers from 3,987 to 1,208,
-  but the ECO's incremental route stopped on a pin without access
-  (DRT-1231) and its fallback left 183 markers; the ECO's second round,
-  the sign-off, the scan shift simulation through the new chains and the
-  power figures are still to run.
-- The clock tree stage still leaves wire-bound nets for the ECO to repair:
-  8 buffers on the recovery's first layout (11 on release 1.1's), on upper
-  tree nets whose routes run about twice their span, so that their
-  extracted slew is twice the tree stage's estimate
-  (`runs/clock_slew.rst`).
+  `54a328f` passed the lane's sign-off and rebuilt the lane and the top
+  through its detailed route byte for byte, and ended in the top's ECO when
+  the session did. Its build was lost with the machine before the next
+  session. On the present machine, with nothing else running, the lane's
+  stages took 65 minutes and the top's tree, global and detailed routes 44
+  to 53 minutes, so a whole clean run with the top's sign-off fits in a session
+  if it has the machine to itself. The design is signed off only once such
+  a run passes at both levels.
+- The area recovery after release 1.1: the top's hold repair by class holds
+  the SI pins false in the pass of the other endpoints, which also hides the
+  D pins of the same scan flops from that pass, so those get the scan
+  class's margin (`runs/area_power_recovery_2.rst`). The tree nets across K
+  are buffered but the branches under them are not balanced against the
+  buffer, which cost 2,541 hold buffers at the tree stage where the run
+  without them needed 1,077. One tree pin (`clkkeep_6`, 51.9 ps against
+  46.6 ps at FF) is still left to the ECO's clock slew repair.
 - Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
   hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
   layout, after the ECO's clock slew buffers and the repairs that followed
