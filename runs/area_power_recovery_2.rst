@@ -189,3 +189,116 @@ hold the SI pins false in the pass of the other endpoints, so the same
 effect leaves the D pins of the top's scan flops to the scan pass, with its
 6 and 4 ps in place of 15 and 10. That is not changed yet, and the ECO
 repairs what it leaves.
+
+Fourth run: the ECO at 81cd527, the final stage and the sign-off
+---------------------------------------------------------------
+
+``make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`` at ``81cd527`` reran
+the top's ECO on the third run's routed database (56 minutes for both
+rounds), the final stage, both sign-off runs and the project's checks.
+
+.. code-block:: text
+
+   eco before: setup at SS WNS 3.8 ps TNS 0.0 ps, hold at FF WNS -4.0 ps TNS -6.8 ps
+   eco_clock_slew: 6638 clock inputs, 1 pin and corner pairs over the repair's bar on 1 nets
+   eco: 14451 hold endpoints at 2.0 ps or more left as they are, the others of 3 cells repaired to 8.0 ps
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: 14 cells changed, 221 nets to reroute
+   check: detailed route markers after the ECO passed (0 markers)
+   eco: round 2 finds setup 7.0 ps at SS and hold -5.2 ps at FF in func800
+   eco: 14431 hold endpoints at 2.0 ps or more left as they are, the others of 13 cells repaired to 8.0 ps
+   eco: 22 cells changed, 379 nets to reroute
+   check: detailed route markers after the ECO passed (0 markers)
+   final func800: setup at SS WNS 7.1 ps TNS 0.0 ps, hold at FF WNS 2.2 ps TNS 0.0 ps
+
+The sign-off's own lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS equ_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        63 of 63 items passed, 1240 s
+   FAIL  clocks       22 of 24 items passed, 2114 s
+   PASS  routing      6 of 6 items passed, 2501 s
+   PASS  drc          3 of 3 items passed, 2617 s
+   FAIL  record       17 of 19 items passed, 0 s
+   SIGNOFF FAIL equ_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The ``clocks`` items that fail are the port skew of clk_dsp at SS in the
+800G and 400G modes:
+
+.. code-block:: text
+
+   port_skew/func800/SS/clk_dsp  0.05573 ns (at most 0.05), u_decode/word_data[18]$_DFF_P_/CLK at 0.5461, mean 0.6019; 9 of 39 port registers over
+
+With the buffers across K, the tree stage's registers' mean at SS moved
+from 540.8 ps (second run) to 596.7 ps, and the sign-off reads the port
+registers' mean at 601.9 ps, while the earliest of them, the control
+stream's ``u_decode/word_data[18]``, arrives at 546.1 ps. The branches under
+the K buffers come late, and the balance moves the whole tree's mean with
+them. Release 1.1 had 46.2 ps of port skew. The
+``record`` items that fail are the cell area (5,793.5 um2 against the
+recorded 5,968.4) and the wire length (341,595 um against 351,260 um): the
+figures that this recovery changes, which a release records with
+``--record``.
+
+The scan shift through every chain of the new stitching passed on the final
+netlists (37 chains, 49,414 flops), as did the four-state reset and the
+400G simulation.
+
+.. list-table:: Release 1.1 against the fourth run, the top's final database
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Fourth run
+   * - Standard cells (``make vt-util``) / cell area
+     - 43,893 / 5,974.0 um2
+     - 41,251 / 5,793.5 um2
+   * - Hold buffers (``hold_report.tcl``, flow's extraction)
+     - 5,385 (scan 2,989, bin 1,009, link 880, pool 350, other 157)
+     - 2,701 (scan 52, bin 613, link 819, pool 1,117, other 100)
+   * - Power on the workload at TT: block / top's own cells / their leakage
+     - 356.0 / 15.6 / 0.121 mW
+     - 356.3 / 16.0 / 0.122 mW (estimates: the SRAMs at 3 mW each)
+   * - Clock power of the top's cells (sign-off ``power``)
+     - not recorded
+     - 6.62 mW
+   * - Setup at SS / hold at FF, sign-off
+     - +2.0 / +7.0 ps
+     - +7.1 / +2.2 ps
+   * - Clock slew before the ECO's repair, extracted wires
+     - 26 pin and corner pairs on 11 nets, 6 pins at SS
+     - 1 pair on 1 net, none at SS
+   * - Buffers added by the ECO's clock slew repair
+     - 11
+     - 1
+   * - Port skew of clk_dsp at SS (sign-off ``clocks``)
+     - 46.2 ps
+     - 55.7 ps, over its 50 ps
+   * - SLVT share of the top's cells
+     - 15.2%
+     - 16.2%
+
+The recovery halves the hold buffers and saves 3.0% of the top's cell
+area, but not power: the top's own cells take 0.4 mW more and leak as much
+as before. The hold buffers that went are small RVT cells, while the clock
+tree gained the seven K buffers, the clones and BUFx24 drivers of the tree
+stage's slew repair and the pool's hold buffers behind the later K
+branches (1,117 against 350). The sign-off fails on port skew, which the
+unbalanced K branches cause, so this layout is not a release and release
+1.1 stays current.
+
+What was not run or is open
+---------------------------
+
+- The K branches are not balanced: a delay on each buffered net's sibling
+  branches, or a tree built around K, should bring the port skew back under
+  50 ps and take back most of the pool's and the tree stage's extra hold
+  buffers.
+- The tree stage's and global route's hold passes by class hide a scan
+  flop's D pin behind its SI pin's false path (above).
+- ``make handoff`` did not run, since ``make signoff`` failed.
+- The build was not a single clean-checkout run: it began empty, but its
+  checkout moved from ``a0b3e8c`` to ``81cd527`` between stages, and the
+  top's stages from the tree on ran twice, at ``4b9af03`` and at
+  ``4a230f4``/``1de177c``/``81cd527``.

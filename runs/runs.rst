@@ -443,3 +443,16 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
        SS before the ECO, 1 at FF; 2,541 hold buffers at the tree stage
        (1,077 before), 124 at global route (312); the ECO repairs hold only
        under 2 ps
+   * - ``81cd527``
+     - top ECO (two rounds), final, both sign-off runs
+     - +3.8 / 0 before the ECO, +7.1 / 0 final (flow), +7.1 at the sign-off
+     - -4.0 before the ECO, +2.2 final (flow), +2.2 at the sign-off
+     - 0
+     - 0 after each ECO round
+     - 41,251 (``make vt-util``)
+     - 5,793.5
+     - SIGNOFF PASS at the lane, SIGNOFF FAIL at the top on port skew at
+       SS (55.7 ps against 50 ps, from the unbalanced K branches) and on
+       the record of the changed area; 2,701 hold buffers against 5,385,
+       3.0% less cell area, no power saved; not a release
+

@@ -39,15 +39,17 @@ repaired with a margin for each class of path, the tree nets that cross the
 keep-out K get a buffer at K's corner so that the tree stage sees their
 detour, and the ECO repairs hold only where the extracted wires come within
 2 ps of a miss (`runs/area_power_recovery.rst`,
-`runs/area_power_recovery_2.rst`). On this session's build, which began
-empty on a new machine, the top at `1de177c` met the clock slew limits at SS
-before the ECO (one pin over at FF, against 15 pin and corner pairs on 7
-nets before the K buffers), and its ECO's first round placed 2 hold buffers
-and left no route marker. That run's second round missed a hold repair
-behind a false path, fixed at `81cd527`, from which the top's ECO, the
-final stage and the sign-off were started again. Until that run ends and its
-figures are recorded, `make signoff` at the latest commit is not known to
-pass, and release 1.1 stays the current release.
+`runs/area_power_recovery_2.rst`). `make -j4 signoff JOBS=12
+SIGNOFF_FLAGS=--release` at `81cd527`, on a build that began empty on a new
+machine, gave SIGNOFF PASS at `equ_lane` and SIGNOFF FAIL at `equ_top`:
+`slack` (63 of 63), `routing`, `drc` and every other check but two passed,
+and `clocks` failed on clk_dsp's port skew at SS (55.7 ps against 50 ps),
+which the unbalanced branches behind the K buffers cause, while `record`
+failed on the changed cell area and wire length. That layout has 2,701 hold
+buffers where release 1.1 has 5,385, 3.0% less cell area at the top, and
+met the clock slew limits at SS before the ECO (one pin over at FF), but the
+top's own cells take 0.4 mW more power and leak as much. It is not a
+release, and release 1.1 stays the current release.
 
 Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
 checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
@@ -147,14 +149,14 @@ Open:
   to 53 minutes, so a whole clean run with the top's sign-off fits in a session
   if it has the machine to itself. The design is signed off only once such
   a run passes at both levels.
-- The area recovery after release 1.1: the top's hold repair by class holds
-  the SI pins false in the pass of the other endpoints, which also hides the
-  D pins of the same scan flops from that pass, so those get the scan
-  class's margin (`runs/area_power_recovery_2.rst`). The tree nets across K
-  are buffered but the branches under them are not balanced against the
-  buffer, which cost 2,541 hold buffers at the tree stage where the run
-  without them needed 1,077. One tree pin (`clkkeep_6`, 51.9 ps against
-  46.6 ps at FF) is still left to the ECO's clock slew repair.
+- The area recovery after release 1.1 (`runs/area_power_recovery_2.rst`):
+  the branches behind the K buffers are not balanced against them, which
+  breaks the port skew limit at SS and moved hold buffers into the pool
+  (1,117 against 350). The top's hold repair by class holds the SI pins
+  false in the pass of the other endpoints, which also hides the D pins of
+  the same scan flops from that pass, so those get the scan class's margin.
+  One tree pin (`clkkeep_6`, 51.9 ps against 46.6 ps at FF) is still left to
+  the ECO's clock slew repair.
 - Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
   hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
   layout, after the ECO's clock slew buffers and the repairs that followed
