@@ -242,8 +242,26 @@ figures that this recovery changes, which a release records with
 ``--record``.
 
 The scan shift through every chain of the new stitching passed on the final
-netlists (37 chains, 49,414 flops), as did the four-state reset and the
-400G simulation.
+netlists (37 chains, 49,414 flops), as did the four-state reset, the 400G
+simulation, the SLVT share, the clock slew at every tree pin in all nine
+mode and corner runs (worst ``u_lane5/clk_dsp`` 67.1 ps against 70.0 ps at
+SS) and the IR drop of both levels at 1.25 times peak (1.29%, 1.33% and
+1.66% on VDD, VDDS and VSS). Flat timing failed at FF in two of its six
+runs:
+
+.. code-block:: text
+
+   flat_timing: func800 fast, worst setup slack 259.2 ps, worst hold slack -2.9 ps
+   flat_timing: FAILED, negative slack
+   flat_timing: func400 fast, worst setup slack 255.7 ps, worst hold slack -2.6 ps
+   flat timing: 2 of 6 runs failed
+
+The five endpoints under zero are the link registers of lanes 2 and 5
+(``u_link5/pool_sum_data[61]`` at -2.87 ps), on paths out of the lanes,
+which flat timing reads worse than the top does on the lanes' views. The
+ECO's 8 ps at every endpoint had covered that gap in release 1.1 (flat FF
+hold +2.5 ps). Its 2 ps threshold does not, and the threshold for paths
+that start in a lane needs that gap added. ``make signoff`` exited 2.
 
 .. list-table:: Release 1.1 against the fourth run, the top's final database
    :header-rows: 1
@@ -266,6 +284,9 @@ netlists (37 chains, 49,414 flops), as did the four-state reset and the
    * - Setup at SS / hold at FF, sign-off
      - +2.0 / +7.0 ps
      - +7.1 / +2.2 ps
+   * - Flat timing, SS setup / FF hold (func800)
+     - +2.0 / +2.5 ps
+     - +7.1 / -2.9 ps
    * - Clock slew before the ECO's repair, extracted wires
      - 26 pin and corner pairs on 11 nets, 6 pins at SS
      - 1 pair on 1 net, none at SS
@@ -285,8 +306,8 @@ as before. The hold buffers that went are small RVT cells, while the clock
 tree gained the seven K buffers, the clones and BUFx24 drivers of the tree
 stage's slew repair and the pool's hold buffers behind the later K
 branches (1,117 against 350). The sign-off fails on port skew, which the
-unbalanced K branches cause, so this layout is not a release and release
-1.1 stays current.
+unbalanced K branches cause, and flat timing on FF hold out of the lanes,
+so this layout is not a release and release 1.1 stays current.
 
 What was not run or is open
 ---------------------------
@@ -297,6 +318,8 @@ What was not run or is open
   buffers.
 - The tree stage's and global route's hold passes by class hide a scan
   flop's D pin behind its SI pin's false path (above).
+- The ECO's hold threshold of 2 ps leaves paths out of the lanes short in
+  flat timing (-2.9 ps at FF).
 - ``make handoff`` did not run, since ``make signoff`` failed.
 - The build was not a single clean-checkout run: it began empty, but its
   checkout moved from ``a0b3e8c`` to ``81cd527`` between stages, and the

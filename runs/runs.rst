@@ -453,6 +453,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 5,793.5
      - SIGNOFF PASS at the lane, SIGNOFF FAIL at the top on port skew at
        SS (55.7 ps against 50 ps, from the unbalanced K branches) and on
-       the record of the changed area; 2,701 hold buffers against 5,385,
+       the record of the changed area; flat FF hold -2.9 ps out of the
+       lanes; 2,701 hold buffers against 5,385,
        3.0% less cell area, no power saved; not a release
 

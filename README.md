@@ -45,7 +45,10 @@ machine, gave SIGNOFF PASS at `equ_lane` and SIGNOFF FAIL at `equ_top`:
 `slack` (63 of 63), `routing`, `drc` and every other check but two passed,
 and `clocks` failed on clk_dsp's port skew at SS (55.7 ps against 50 ps),
 which the unbalanced branches behind the K buffers cause, while `record`
-failed on the changed cell area and wire length. That layout has 2,701 hold
+failed on the changed cell area and wire length. Of the project's checks,
+flat timing failed at FF (hold -2.9 ps into two lanes' link registers, which
+the ECO's new 2 ps threshold leaves short), and the scan shift through the
+new chains, clock slew, IR, reset and 400G checks passed. That layout has 2,701 hold
 buffers where release 1.1 has 5,385, 3.0% less cell area at the top, and
 met the clock slew limits at SS before the ECO (one pin over at FF), but the
 top's own cells take 0.4 mW more power and leak as much. It is not a
@@ -156,7 +159,9 @@ Open:
   false in the pass of the other endpoints, which also hides the D pins of
   the same scan flops from that pass, so those get the scan class's margin.
   One tree pin (`clkkeep_6`, 51.9 ps against 46.6 ps at FF) is still left to
-  the ECO's clock slew repair.
+  the ECO's clock slew repair. The ECO's 2 ps hold threshold does not cover
+  the gap between flat timing and the lanes' views on paths out of the
+  lanes.
 - Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
   hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
   layout, after the ECO's clock slew buffers and the repairs that followed
