@@ -325,3 +325,7 @@ What was not run or is open
   checkout moved from ``a0b3e8c`` to ``81cd527`` between stages, and the
   top's stages from the tree on ran twice, at ``4b9af03`` and at
   ``4a230f4``/``1de177c``/``81cd527``.
+
+``runs/top_floorplan_recovery.png`` draws the fourth run's final top
+(``make pictures``, at ``81cd527``): the top's cells in green and its clock
+tree cells in red, with the keep-out K under the lane 4/5 channel.
