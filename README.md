@@ -27,9 +27,10 @@ same flow (`9a4ecd5`) was killed by the kernel's out-of-memory killer in the
 lane's detailed route, while other runs of this release's work filled the
 machine. A second clean-checkout run of `54a328f` rebuilt the lane byte
 for byte and gave SIGNOFF PASS at `equ_lane` with `--release`, and rebuilt
-the top byte for byte through its detailed route, but the whole run takes
-about seven hours on this machine and it ended during the top's ECO, when
-the session did. The design is therefore not signed off until a `make
+the top byte for byte through its detailed route, but it ended during the
+top's ECO, when the session did, after about four hours beside other runs.
+On the present machine with nothing else running, the stages of a whole
+run take about four hours. The design is therefore not signed off until a `make
 signoff` from a clean checkout passes at both levels. The figures below are from release 1.1's run where
 they name it.
 
@@ -41,7 +42,8 @@ detour, and the ECO repairs hold only where the extracted wires come within
 2 ps of a miss (`runs/area_power_recovery.rst`,
 `runs/area_power_recovery_2.rst`). `make -j4 signoff JOBS=12
 SIGNOFF_FLAGS=--release` at `81cd527`, on a build that began empty on a new
-machine, gave SIGNOFF PASS at `equ_lane` and SIGNOFF FAIL at `equ_top`:
+machine but whose checkout moved across this session's commits between
+stages (so not one clean-checkout run), gave SIGNOFF PASS at `equ_lane` and SIGNOFF FAIL at `equ_top`:
 `slack` (63 of 63), `routing`, `drc` and every other check but two passed,
 and `clocks` failed on clk_dsp's port skew at SS (55.7 ps against 50 ps),
 which the unbalanced branches behind the K buffers cause, while `record`
