@@ -471,6 +471,22 @@ buffer at K's south corner on the far side of each such net, so that both
 pieces of the net have a shortest path past K and their estimate is the wire
 they get.
 
+Those buffers come after the tree builder's balance. On the layout of
+``81cd527`` the register tree crossed K at its first and third levels and
+on two leaf nets, and the registers behind one, two or three corner buffers
+arrived 33, 110 and 120 ps after the others at SS: the port registers
+then stood 55.7 ps before the registers' mean, over the sign-off's 50 ps.
+So the registers east of K (about 1,150, the pool's east part and the links
+of lanes 5 to 7) have a tree of their own. The tree stage moves their clock
+pins to a net of their own before the builder runs, and a chain of BUFx12,
+at most 50 um apart, runs from the clock port along the strip's south edge,
+under K, to their mean x and drives that net. The builder builds both trees
+in one run. Delay buffers at the chain's foot bring the east registers'
+mean arrival at SS to within 12 ps of the west registers', after the west
+registers have been brought to the lanes' registers. The lanes' clock gates
+stay on the main tree, where the lane balance evens out its two crossings
+of K.
+
 Every constant input of the top has a tie cell of its own next to it.
 Synthesis drives some constants through a buffer, which the tie repair does
 not look through and slew repair skips, so the placement stage takes those
@@ -573,7 +589,8 @@ the flow's single margin had (10 ps against 15); this ratio was not
 measured.
 
 The ECO reads the extracted wires, as the sign-off does, so it repairs only
-the endpoints that come within 2 ps of a miss there. The 2 ps cover the
+the endpoints that come within 2 ps of a miss there, and the endpoints of
+paths that the lanes launch within 8 ps (below). The 2 ps cover the
 difference between the flow's extraction and the sign-off's (hold at FF
 +8.0 against +7.0 ps on release 1.1's final top). Those endpoints are
 repaired to 8 ps, because the first round's reroute moved the hold of
@@ -599,7 +616,12 @@ and its route left 195 markers there.
        view keeps one (the slowest) path per output, which flat timing read
        6.2 ps faster on the fourth routed top. The flow's repairs take the
        lanes' arcs with an early derate of 0.92 in place of 0.95 for that.
-     - 15 / 10 ps, and 8 ps under 2 ps in the ECO
+       That was not enough at the ECO's 2 ps: on the layout of ``81cd527``
+       flat timing read two link registers of lanes 2 and 5 at -2.9 ps at
+       FF, where the ECO had left every endpoint at 2 ps or more.
+     - 15 / 10 ps, and 8 ps under 2 ps in the ECO; paths out of a lane 8 ps
+       under 8 ps in the ECO, which is what release 1.1's ECO gave every
+       endpoint (flat FF hold +2.5 ps)
    * - Paths into the lanes
      - Flat timing takes the ports' reference from every register of the
        hierarchy, which lies 14.6 ps earlier at FF than the top's own

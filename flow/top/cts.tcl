@@ -46,6 +46,103 @@ foreach inst $north_flops {
   $clock_pin connect $north_net
 }
 
+# East registers
+#
+# K blocks M1 to M7 from 2 um below the lane row to 11.9 um above the die's
+# south edge, so the strip's only passage between its west and east parts
+# runs under K. The builder's tree ignored K: on the fourth layout with the
+# buffers across K (81cd527), its level-1 and level-3 register nets and two
+# leaf nets crossed K, each crossing got a buffer at K's corner after the
+# balance, and the registers behind one, two or three of them arrived 33,
+# 110 and 120 ps after the others at SS (extracted wires). Half of the
+# register tree came late, the port registers stood 55.7 ps before the
+# registers' mean (sign-off port skew, at most 50 ps), and the pool's paths
+# across the halves took 1,117 hold buffers where release 1.1 had 350.
+# The registers east of K (1,152 on that layout: the pool's east part and
+# the links of lanes 5 to 7) go on a net of their own here, with one
+# crossing of K on a chain of buffers under it, and the builder gives that
+# net a tree of its own (below). The lanes' clock gates stay on the main tree,
+# where the lane balance evens out its crossings.
+set port_net [[$block findBTerm clk_dsp] getNet]
+set east_net [odb::dbNet_create $block clk_dsp_east]
+set east_clock_pins {}
+set west_clock_pins {}
+set east_x 0.0
+foreach pin [$port_net getITerms] {
+  set inst [$pin getInst]
+  if {[$pin isOutputSignal] || [regexp {^u_cg[0-7]/} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  if {$x > $keepout_x2} {
+    $pin disconnect
+    $pin connect $east_net
+    lappend east_clock_pins [$inst getName]/[[$pin getMTerm] getName]
+    set east_x [expr {$east_x + $x}]
+  } else {
+    lappend west_clock_pins [$inst getName]/[[$pin getMTerm] getName]
+  }
+}
+if {[llength $east_clock_pins] < 500 || [llength $west_clock_pins] < 2000} {
+  error "cts: [llength $east_clock_pins] clock pins east of K and [llength $west_clock_pins] west of it"
+}
+set east_x [expr {$east_x / [llength $east_clock_pins]}]
+puts [format "cts: %d register clock pins east of K (mean x %.1f um) on a tree of their own, %d west of it" \
+  [llength $east_clock_pins] $east_x [llength $west_clock_pins]]
+
+# Insert a buffer of a branch ahead of the net next_net, and return its net
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc add_branch_buffer {name location next_net} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_in]
+  $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $next_net
+  return $net
+}
+
+# Join a chain of branch buffers, named prefix_0 to prefix_N along points,
+# from the clock port's net to the net end_net
+proc add_branch_chain {prefix points end_net} {
+  global block port_net
+  set next_net $end_net
+  set index [llength $points]
+  foreach point [lreverse $points] {
+    incr index -1
+    set next_net [add_branch_buffer ${prefix}_$index $point $next_net]
+  }
+  $port_net setSigType CLOCK
+  set foot_pin [[$block findInst ${prefix}_0] findITerm A]
+  $foot_pin disconnect
+  $foot_pin connect $port_net
+  odb::dbNet_destroy $next_net
+}
+
+# Chain to the east registers
+#
+# A chain of the tree's buffers, at most 50 um apart, runs from the clock
+# port east along the strip's south edge, under K, to the east registers'
+# mean x, and its last buffer drives the east registers' net. The builder
+# builds that net's tree in the same run as the others (a second run stopped
+# in its characterization, CTS-0065). It takes the chain's foot for a sink
+# of the register tree, so the foot goes back to the port's net afterwards,
+# and delay buffers there bring the east registers to the west registers'
+# mean arrival (below).
+set port_box [[$block findBTerm clk_dsp] getBBox]
+set clock_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+set pass_y [expr {$keepout_y1 / 2.0}]
+set east_points {}
+for {set x [expr {$clock_x + 2.0}]} {$x < $east_x} {set x [expr {$x + 50.0}]} {
+  lappend east_points [list $x $pass_y]
+}
+lappend east_points [list $east_x $pass_y]
+add_branch_chain clkbuf_east $east_points $east_net
+$east_net setSigType CLOCK
+puts "cts: east chain of [llength $east_points] buffers from $clock_x um to $east_x um"
+
 # Repeater chains for the nets that cross R (flow/top/north_nets.tcl)
 source $::env(REPO_ROOT)/flow/top/north_nets.tcl
 detailed_placement
@@ -69,10 +166,33 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # Legalize the clock buffers
 detailed_placement
 
+# Take the east chain's foot back to the clock port's net
+set foot_pin [[$block findInst clkbuf_east_0] findITerm A]
+set foot_net [$foot_pin getNet]
+if {$foot_net ne $port_net} {
+  $foot_pin disconnect
+  $foot_pin connect $port_net
+  puts "cts: east chain's foot taken from [$foot_net getName] to the clock port's net"
+  # take out the buffers that drove the foot alone, back to the first one
+  # with other loads
+  while {$foot_net ne $port_net && [llength [$foot_net getITerms]] == 1} {
+    set driver [[lindex [$foot_net getITerms] 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    puts "cts: [$driver getName] drove the foot alone and is taken out"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $foot_net
+    set foot_net $input_net
+  }
+}
+
 # Buffer the tree nets across the keep-out K at its corners
+#
+# With the east registers on a tree of their own, only the lanes' tree
+# crosses K here.
 source $::env(REPO_ROOT)/flow/top/keepout_tree.tcl
 buffer_keepout_crossings
 detailed_placement
+
 
 # Branch to the north copies
 #
@@ -80,8 +200,6 @@ detailed_placement
 # port up the always-on half of the lane 3/4 channel and east along the north
 # channel to the copies. Delay buffers at its foot then bring the copies'
 # arrival at SS to within 10 ps below the registers' mean.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set port_net [[$block findBTerm clk_dsp] getNet]
 set chain_x [expr {[lane_x 3] + $lane_width + 1.5}]
 set north_y [expr {$lane_row_top + 2.0}]
 set flops_x 0.0
@@ -97,31 +215,7 @@ for {set x $chain_x} {$x < $flops_x} {set x [expr {$x + 50.0}]} {
 }
 lappend chain_points [list $flops_x $north_y]
 
-# Insert a buffer of the branch ahead of the net next_net, and return its net
-proc add_branch_buffer {name location next_net} {
-  global block buffer_master
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block ${name}_in]
-  $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $next_net
-  return $net
-}
-
-# Build the chain from its end back to its foot
-set next_net $north_net
-set index [llength $chain_points]
-foreach point [lreverse $chain_points] {
-  incr index -1
-  set next_net [add_branch_buffer clkbuf_north_$index $point $next_net]
-}
-set foot_net $next_net
-$port_net setSigType CLOCK
-set foot_pin [[$block findInst clkbuf_north_0] findITerm A]
-$foot_pin disconnect
-$foot_pin connect $port_net
-odb::dbNet_destroy $foot_net
+add_branch_chain clkbuf_north $chain_points $north_net
 detailed_placement
 puts "cts: north branch of [llength $chain_points] buffers from $chain_x um to the copies at $flops_x um"
 
@@ -209,10 +303,25 @@ proc root_delay_buffers {} {
   }
 }
 
+# The mean clk_dsp arrival at a list of clock pins, in ps, measured as the
+# sign-off's registers' mean is (mean_clock_arrival): the rise arrival
+# midway between early and late
+set west_clock_pins [lmap name $west_clock_pins {get_pins $name}]
+set east_clock_pins [lmap name $east_clock_pins {get_pins $name}]
+proc pins_mean {pins corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set total [expr {$total + [dict get $times clk_dsp $corner]}]
+  }
+  return [sta::time_sta_ui [expr {$total / [llength $pins]}]]
+}
+
 set insertion [lane_insertion $lane_views/equ_lane_slow.lib]
 set lanes_slow [expr {[lanes_arrival $insertion] - 15.0}]
 set removed 0
-while {[mean_clock_arrival clk_dsp slow] > $lanes_slow + 12.0} {
+while {[pins_mean $west_clock_pins slow] > $lanes_slow + 12.0} {
   set delay_buffers [root_delay_buffers]
   if {[llength $delay_buffers] == 0} {
     break
@@ -230,9 +339,9 @@ while {[mean_clock_arrival clk_dsp slow] > $lanes_slow + 12.0} {
   estimate_parasitics -placement
 }
 set added 0
-while {[mean_clock_arrival clk_dsp slow] < $lanes_slow - 12.0} {
+while {[pins_mean $west_clock_pins slow] < $lanes_slow - 12.0} {
   if {$added == 10} {
-    error "cts: 10 root delay buffers leave the registers at [mean_clock_arrival clk_dsp slow] ps, lanes' registers $lanes_slow ps"
+    error "cts: 10 root delay buffers leave the registers at [pins_mean $west_clock_pins slow] ps, lanes' registers $lanes_slow ps"
   }
   # add a delay buffer ahead of the register tree's root
   set root [$block findInst clkbuf_regs_0_clk_dsp]
@@ -243,8 +352,40 @@ while {[mean_clock_arrival clk_dsp slow] < $lanes_slow - 12.0} {
   incr added
   estimate_parasitics -placement
 }
-puts [format "cts: %d root delay buffers taken off and %d added; registers' mean %.1f ps, lanes' registers %.1f ps at SS (insertion %.1f ps)" \
-  $removed $added [mean_clock_arrival clk_dsp slow] $lanes_slow $insertion]
+puts [format "cts: %d root delay buffers taken off and %d added; west registers' mean %.1f ps, lanes' registers %.1f ps at SS (insertion %.1f ps)" \
+  $removed $added [pins_mean $west_clock_pins slow] $lanes_slow $insertion]
+
+# Add delay buffers at the east chain's foot, each between the port and the
+# chain, until the east registers' mean lies within 12 ps of the west
+# registers' mean at SS
+proc east_foot {} {
+  global port_net
+  foreach load [$port_net getITerms] {
+    set name [[$load getInst] getName]
+    if {$name eq "clkbuf_east_0" || [string match clkdly_east_* $name]} {
+      return $name/[[$load getMTerm] getName]
+    }
+  }
+  error "cts: the east chain has no foot on the clock port's net"
+}
+set west_slow [pins_mean $west_clock_pins slow]
+set east_delays 0
+while {[pins_mean $east_clock_pins slow] < $west_slow - 12.0} {
+  if {$east_delays == 30} {
+    error "cts: 30 delay buffers leave the east registers at [pins_mean $east_clock_pins slow] ps, west $west_slow ps"
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [east_foot]] \
+    -location [list [expr {$clock_x + 4.0}] [expr {2.0 + 1.0 * $east_delays}]] \
+    -buffer_name clkdly_east_$east_delays -net_name clkdly_east_${east_delays}_out
+  incr east_delays
+  estimate_parasitics -placement
+}
+set east_slow [pins_mean $east_clock_pins slow]
+puts [format "cts: east registers' mean %.1f ps (SS) and %.1f ps (FF) after %d delay buffers; west registers' mean %.1f ps and %.1f ps" \
+  $east_slow [pins_mean $east_clock_pins fast] $east_delays $west_slow [pins_mean $west_clock_pins fast]]
+if {$east_slow > $west_slow + 12.0} {
+  error "cts: the east registers' mean at SS, $east_slow ps, lies more than 12 ps after the west registers', $west_slow ps"
+}
 
 # Add delay buffers at the foot, each between the port and the chain, until
 # the copies arrive at most 10 ps before the mean

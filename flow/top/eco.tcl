@@ -120,19 +120,33 @@ if {$eco_round == 1 && [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""
 # class, the ECO's first run repaired 309 endpoints to 8 ps where 78 missed,
 # and the buffers for the margin alone sat in the crowded north part of the
 # strip, where its route then left 195 markers.
-proc eco_repair_hold_misses {threshold margin} {
-  # cells with an endpoint under the threshold: a false path to one pin of
-  # a cell hides the misses at its other pins from the repair (a D pin at
-  # -5.4 ps went unrepaired while its SI pin was held false)
-  sta::redirect_string_begin
-  report_checks -path_delay min -corner fast -format end -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max $threshold
-  set text [sta::redirect_string_end]
+#
+# Endpoints of paths that the lanes launch are repaired to 8 ps wherever
+# they have less. The lanes' views keep one clock to output arc per output,
+# the slowest, and flat timing reads the faster paths behind it: on the
+# layout of 81cd527, whose ECO left every endpoint at 2 ps or more, flat
+# timing read the link registers of lanes 2 and 5 at -2.9 ps at FF. With
+# 8 ps at every endpoint, release 1.1's flat FF hold was +2.5 ps.
+proc eco_repair_hold_misses {threshold margin lane_threshold} {
+  # cells with an endpoint under the threshold, or under the lane threshold
+  # on a path from a lane: a false path to one pin of a cell hides the
+  # misses at its other pins from the repair (a D pin at -5.4 ps went
+  # unrepaired while its SI pin was held false)
   set missing [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+\(([^)]*)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$} $line -> name kind]} {
-      dict set missing [expr {$kind in {input output inout} ? $name : [file dirname $name]}] 1
+  foreach {from limit} [list {} $threshold [get_pins u_lane*/clk_dsp] $lane_threshold] {
+    set from_args [expr {[llength $from] > 0 ? [list -from $from] : {}}]
+    sta::redirect_string_begin
+    report_checks -path_delay min -corner fast -format end -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $limit {*}$from_args
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+\(([^)]*)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$} $line -> name kind]} {
+        dict set missing [expr {$kind in {input output inout} ? $name : [file dirname $name]}] 1
+        incr count
+      }
     }
+    puts [format "eco: %d hold endpoints under %.1f ps%s" $count $limit [expr {[llength $from] > 0 ? " on paths from the lanes" : ""}]]
   }
 
   # endpoints at the threshold or more, on other cells
@@ -159,8 +173,8 @@ proc eco_repair_hold_misses {threshold margin} {
   if {[llength $met] == 0} {
     error "eco: no hold endpoint at $threshold ps or more"
   }
-  puts [format "eco: %d hold endpoints at %.1f ps or more left as they are, the others of %d cells repaired to %.1f ps" \
-    [llength $met] $threshold [dict size $missing] $margin]
+  puts [format "eco: %d hold endpoints at %.1f ps or more (%.1f ps from the lanes) left as they are, the others of %d cells repaired to %.1f ps" \
+    [llength $met] $threshold $lane_threshold [dict size $missing] $margin]
   set_false_path -hold -to $met
   repair_timing -hold -hold_margin $margin -verbose
   unset_path_exceptions -hold -to $met
@@ -174,14 +188,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -verbose
-eco_repair_hold_misses 2.0 8.0
+eco_repair_hold_misses 2.0 8.0 8.0
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold in the 400G mode too, whose ports count from other registers
 # (flow/top/route.tcl), then back to the 800G mode
 eco_mode func400
 unset_case_analysis [get_ports scan_en]
-eco_repair_hold_misses 2.0 8.0
+eco_repair_hold_misses 2.0 8.0 8.0
 set_case_analysis 0 [get_ports scan_en]
 eco_mode func800
 
