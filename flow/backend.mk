@@ -63,14 +63,14 @@ top-cts: top-place lane-views
 	  $(REPO_ROOT)/flow/top/lane_balance.tcl $(REPO_ROOT)/flow/top/north_nets.tcl $(REPO_ROOT)/flow/top/clock_slew_repair.tcl \
 	  $(REPO_ROOT)/flow/top/lane_derate.tcl $(REPO_ROOT)/flow/common/scan_swap.tcl $(REPO_ROOT)/flow/common/scan_stitch.tcl \
 	  $(REPO_ROOT)/flow/common/scan_leaf.tcl $(REPO_ROOT)/flow/top/keepout_tree.tcl \
-	  $(REPO_ROOT)/flow/top/hold_repair.tcl -- \
+	  $(REPO_ROOT)/flow/top/hold_repair.tcl $(REPO_ROOT)/flow/top/east.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/cts && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/cts/cts.log $(REPO_ROOT)/flow/top/cts.tcl"
 
 top-route: top-cts
 	$(STAGE) top-route $(TOP_BUILD)/route/stamp \
 	  $(TOP_CTS_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(REPO_ROOT)/flow/top/route.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl \
-	  $(REPO_ROOT)/flow/top/hold_repair.tcl -- \
+	  $(REPO_ROOT)/flow/top/hold_repair.tcl $(REPO_ROOT)/flow/top/east.tcl -- \
 	  sh -c "mkdir -p $(TOP_BUILD)/route && \
 	    $(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/route.log $(REPO_ROOT)/flow/top/route.tcl"
 
@@ -88,7 +88,7 @@ top-detail: top-route
 ECO_EDITS ?=
 top-eco: top-detail
 	$(STAGE) top-eco $(TOP_BUILD)/route/eco_stamp \
-	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl \
+	  $(TOP_ROUTE_ODB) $(TOP_SDC) $(BACKEND_TCL) $(LANE_ROUTED_LIBS) $(COMMON_TCL) $(REPO_ROOT)/flow/top/north.tcl $(REPO_ROOT)/flow/top/east.tcl \
 	  $(REPO_ROOT)/flow/top/eco_extract.tcl $(REPO_ROOT)/flow/top/eco.tcl $(REPO_ROOT)/flow/top/lane_derate.tcl \
 	  $(REPO_ROOT)/flow/top/eco_clock_slew.tcl $(REPO_ROOT)/flow/common/clock_slew.tcl $(ECO_EDITS) -- \
 	  sh -c "$(FLOW_ENV) $(OPENROAD) -log $(TOP_BUILD)/route/eco_extract.log $(REPO_ROOT)/flow/top/eco_extract.tcl && \

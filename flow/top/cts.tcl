@@ -65,8 +65,8 @@ foreach inst $north_flops {
 # where the lane balance evens out its crossings.
 set port_net [[$block findBTerm clk_dsp] getNet]
 set east_net [odb::dbNet_create $block clk_dsp_east]
-set east_clock_pins {}
-set west_clock_pins {}
+set east_count 0
+set west_count 0
 set east_x 0.0
 foreach pin [$port_net getITerms] {
   set inst [$pin getInst]
@@ -78,18 +78,18 @@ foreach pin [$port_net getITerms] {
   if {$x > $keepout_x2} {
     $pin disconnect
     $pin connect $east_net
-    lappend east_clock_pins [$inst getName]/[[$pin getMTerm] getName]
+    incr east_count
     set east_x [expr {$east_x + $x}]
   } else {
-    lappend west_clock_pins [$inst getName]/[[$pin getMTerm] getName]
+    incr west_count
   }
 }
-if {[llength $east_clock_pins] < 500 || [llength $west_clock_pins] < 2000} {
-  error "cts: [llength $east_clock_pins] clock pins east of K and [llength $west_clock_pins] west of it"
+if {$east_count < 500 || $west_count < 2000} {
+  error "cts: $east_count clock pins east of K and $west_count west of it"
 }
-set east_x [expr {$east_x / [llength $east_clock_pins]}]
+set east_x [expr {$east_x / $east_count}]
 puts [format "cts: %d register clock pins east of K (mean x %.1f um) on a tree of their own, %d west of it" \
-  [llength $east_clock_pins] $east_x [llength $west_clock_pins]]
+  $east_count $east_x $west_count]
 
 # Insert a buffer of a branch ahead of the net next_net, and return its net
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -303,25 +303,15 @@ proc root_delay_buffers {} {
   }
 }
 
-# The mean clk_dsp arrival at a list of clock pins, in ps, measured as the
-# sign-off's registers' mean is (mean_clock_arrival): the rise arrival
-# midway between early and late
-set west_clock_pins [lmap name $west_clock_pins {get_pins $name}]
-set east_clock_pins [lmap name $east_clock_pins {get_pins $name}]
-proc pins_mean {pins corner} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [dict get $times clk_dsp $corner]}]
-  }
-  return [sta::time_sta_ui [expr {$total / [llength $pins]}]]
-}
+# The registers' clock pins on each side of K, and the east balance
+# (flow/top/east.tcl)
+source $::env(REPO_ROOT)/flow/top/east.tcl
+lassign [east_register_pins] west_clock_pins east_clock_pins
 
 set insertion [lane_insertion $lane_views/equ_lane_slow.lib]
 set lanes_slow [expr {[lanes_arrival $insertion] - 15.0}]
 set removed 0
-while {[pins_mean $west_clock_pins slow] > $lanes_slow + 12.0} {
+while {[clock_pins_mean $west_clock_pins slow] > $lanes_slow + 12.0} {
   set delay_buffers [root_delay_buffers]
   if {[llength $delay_buffers] == 0} {
     break
@@ -339,9 +329,9 @@ while {[pins_mean $west_clock_pins slow] > $lanes_slow + 12.0} {
   estimate_parasitics -placement
 }
 set added 0
-while {[pins_mean $west_clock_pins slow] < $lanes_slow - 12.0} {
+while {[clock_pins_mean $west_clock_pins slow] < $lanes_slow - 12.0} {
   if {$added == 10} {
-    error "cts: 10 root delay buffers leave the registers at [pins_mean $west_clock_pins slow] ps, lanes' registers $lanes_slow ps"
+    error "cts: 10 root delay buffers leave the registers at [clock_pins_mean $west_clock_pins slow] ps, lanes' registers $lanes_slow ps"
   }
   # add a delay buffer ahead of the register tree's root
   set root [$block findInst clkbuf_regs_0_clk_dsp]
@@ -353,39 +343,10 @@ while {[pins_mean $west_clock_pins slow] < $lanes_slow - 12.0} {
   estimate_parasitics -placement
 }
 puts [format "cts: %d root delay buffers taken off and %d added; west registers' mean %.1f ps, lanes' registers %.1f ps at SS (insertion %.1f ps)" \
-  $removed $added [pins_mean $west_clock_pins slow] $lanes_slow $insertion]
+  $removed $added [clock_pins_mean $west_clock_pins slow] $lanes_slow $insertion]
 
-# Add delay buffers at the east chain's foot, each between the port and the
-# chain, until the east registers' mean lies within 12 ps of the west
-# registers' mean at SS
-proc east_foot {} {
-  global port_net
-  foreach load [$port_net getITerms] {
-    set name [[$load getInst] getName]
-    if {$name eq "clkbuf_east_0" || [string match clkdly_east_* $name]} {
-      return $name/[[$load getMTerm] getName]
-    }
-  }
-  error "cts: the east chain has no foot on the clock port's net"
-}
-set west_slow [pins_mean $west_clock_pins slow]
-set east_delays 0
-while {[pins_mean $east_clock_pins slow] < $west_slow - 12.0} {
-  if {$east_delays == 30} {
-    error "cts: 30 delay buffers leave the east registers at [pins_mean $east_clock_pins slow] ps, west $west_slow ps"
-  }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [east_foot]] \
-    -location [list [expr {$clock_x + 4.0}] [expr {2.0 + 1.0 * $east_delays}]] \
-    -buffer_name clkdly_east_$east_delays -net_name clkdly_east_${east_delays}_out
-  incr east_delays
-  estimate_parasitics -placement
-}
-set east_slow [pins_mean $east_clock_pins slow]
-puts [format "cts: east registers' mean %.1f ps (SS) and %.1f ps (FF) after %d delay buffers; west registers' mean %.1f ps and %.1f ps" \
-  $east_slow [pins_mean $east_clock_pins fast] $east_delays $west_slow [pins_mean $west_clock_pins fast]]
-if {$east_slow > $west_slow + 12.0} {
-  error "cts: the east registers' mean at SS, $east_slow ps, lies more than 12 ps after the west registers', $west_slow ps"
-}
+# Bring the east registers to the west registers' mean
+balance_east cts BUFx12_ASAP7_75t_L {estimate_parasitics -placement}
 
 # Add delay buffers at the foot, each between the port and the chain, until
 # the copies arrive at most 10 ps before the mean

@@ -97,9 +97,12 @@ if {$eco_round == 1} {
 }
 eco_slew_repair $slew_over $eco_tag
 
-# Bring the north clamp-enable copies back to the registers' mean
+# Bring the north clamp-enable copies back to the registers' mean, and the
+# east registers to the west registers' (flow/top/east.tcl)
 source $::env(REPO_ROOT)/flow/top/north.tcl
 set rejoined [balance_north eco BUFx4_ASAP7_75t_L {}]
+source $::env(REPO_ROOT)/flow/top/east.tcl
+lappend rejoined {*}[balance_east $eco_tag BUFx4_ASAP7_75t_L {}]
 
 # Apply the edits of a functional or metal-only ECO, if one is named
 #

@@ -32,6 +32,12 @@ global_route -congestion_iterations 50 -congestion_report_file $build/route/cong
 estimate_parasitics -global_routing
 report_corners "global route" $build/route/timing_global.txt
 
+# Bring the east registers to the west registers' mean on the global routes
+# (flow/top/east.tcl). The delay buffers are made in the database and
+# placed and routed with the repairs' cells below.
+source $::env(REPO_ROOT)/flow/top/east.tcl
+balance_east route BUFx12_ASAP7_75t_L {} 1
+
 # Repair timing on the global routes, with scan_en released as in the tree
 # stage
 #
