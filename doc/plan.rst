@@ -481,9 +481,12 @@ of lanes 5 to 7) have a tree of their own. The tree stage moves their clock
 pins to a net of their own before the builder runs, and a chain of BUFx12,
 at most 50 um apart, runs from the clock port along the strip's south edge,
 under K, to their mean x and drives that net. The builder builds both trees
-in one run. Delay buffers at the chain's foot bring the east registers'
-mean arrival at SS to within 12 ps of the west registers', after the west
-registers have been brought to the lanes' registers. The lanes' clock gates
+in one run (a second run of the builder for the east net alone stopped in
+its characterization). Delay buffers at the chain's foot bring the east
+registers' mean arrival at SS to within 12 ps of the west registers', after
+the west registers have been brought to the lanes' registers; the route
+stage and the ECO add or take off such buffers again on the global routes
+and on the extracted wires, as they do for the north copies. The lanes' clock gates
 stay on the main tree, where the lane balance evens out its two crossings
 of K.
 
