@@ -474,8 +474,9 @@ they get.
 Those buffers come after the tree builder's balance. On the layout of
 ``81cd527`` the register tree crossed K at its first and third levels and
 on two leaf nets, and the registers behind one, two or three corner buffers
-arrived 33, 110 and 120 ps after the others at SS: the port registers
-then stood 55.7 ps before the registers' mean, over the sign-off's 50 ps.
+arrived 19, 104 to 115 and 118 to 143 ps after the others at SS on the
+extracted wires: the port registers then stood 55.7 ps before the
+registers' mean, over the sign-off's 50 ps.
 So the registers east of K (about 1,150, the pool's east part and the links
 of lanes 5 to 7) have a tree of their own. The tree stage moves their clock
 pins to a net of their own before the builder runs, and a chain of BUFx12,

@@ -50,19 +50,18 @@ foreach inst $north_flops {
 #
 # K blocks M1 to M7 from 2 um below the lane row to 11.9 um above the die's
 # south edge, so the strip's only passage between its west and east parts
-# runs under K. The builder's tree ignored K: on the fourth layout with the
-# buffers across K (81cd527), its level-1 and level-3 register nets and two
-# leaf nets crossed K, each crossing got a buffer at K's corner after the
-# balance, and the registers behind one, two or three of them arrived 33,
-# 110 and 120 ps after the others at SS (extracted wires). Half of the
-# register tree came late, the port registers stood 55.7 ps before the
-# registers' mean (sign-off port skew, at most 50 ps), and the pool's paths
-# across the halves took 1,117 hold buffers where release 1.1 had 350.
-# The registers east of K (1,152 on that layout: the pool's east part and
-# the links of lanes 5 to 7) go on a net of their own here, with one
-# crossing of K on a chain of buffers under it, and the builder gives that
-# net a tree of its own (below). The lanes' clock gates stay on the main tree,
-# where the lane balance evens out its crossings.
+# runs under K. The builder's tree ignores K. On the layout of 81cd527 its
+# level-1 and level-3 register nets and two leaf nets crossed K, each
+# crossing got a buffer at K's corner after the balance, and the registers
+# behind one, two or three of them arrived 19, 104 to 115 and 118 to 143 ps
+# after the others at SS on the extracted wires (late arrivals). The port
+# registers then stood 55.7 ps before the registers' mean (sign-off port
+# skew, at most 50 ps), and the pool's paths across the halves took 1,117
+# hold buffers where release 1.1 had 350. The registers east of K (1,152:
+# the pool's east part and the links of lanes 5 to 7) go on a net of their
+# own here, with one crossing of K on a chain of buffers under it, and the
+# builder gives that net a tree of its own (below). The lanes' clock gates
+# stay on the main tree, where the lane balance evens out its crossings.
 set port_net [[$block findBTerm clk_dsp] getNet]
 set east_net [odb::dbNet_create $block clk_dsp_east]
 set east_count 0

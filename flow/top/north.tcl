@@ -13,23 +13,25 @@ if {[llength $north_flops] != 4} {
   error "north: [llength $north_flops] north clamp flops, not 4"
 }
 
-# The copies' mean clock arrival, in ps, measured as the sign-off's
-# registers' mean is (the rise arrival midway between early and late)
+# The middle of the copies' clock arrivals, in ps: halfway between the
+# earliest and the latest copy, each measured as the sign-off's registers'
+# mean is (the rise arrival midway between early and late)
 #
-# The mean, not the latest copy: the ECO's clock slew repair can put a
-# buffer ahead of one copy alone. On the layout of 7f6b700 it did so for the
-# copy of lane 7, which then came about 50 ps after the others, and a
-# balance on the latest copy left u_clamp_en6_north 50.4 ps before the
-# registers' mean at SS (port skew, at most 50 ps).
+# Not the latest copy: the ECO's clock slew repair can put a buffer ahead of
+# one copy alone. On the layout of 7f6b700 it did so for the copy of lane 7,
+# which then came about 45 ps after the others, and a balance on the latest
+# copy left u_clamp_en6_north 50.4 ps before the registers' mean at SS (port
+# skew, at most 50 ps). The middle keeps the earliest and the latest copy
+# equally far from the mean.
 proc north_arrival {corner} {
   global north_flops
   sta::worst_slack_cmd max
-  set total 0.0
+  set times {}
   foreach inst $north_flops {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
-    set total [expr {$total + [dict get $times clk_dsp $corner]}]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    lappend times [dict get $arrivals clk_dsp $corner]
   }
-  return [sta::time_sta_ui [expr {$total / [llength $north_flops]}]]
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
 }
 
 # The branch's load on the clock port's net: its first buffer or the last

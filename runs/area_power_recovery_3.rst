@@ -1,0 +1,131 @@
+Area and power recovery at the top, fifth to seventh runs: the east registers on a tree of their own
+=====================================================================================================
+
+These runs went on in the build of the fourth run (``81cd527``,
+``area_power_recovery_2.rst``), in the same clone, from the top's tree
+stage. The lane and the top's placement were unchanged and were not run
+again. Each stage ran with the flow's pinned 8 threads, beside a
+clean-checkout run of release 1.1 on the same machine (``release_1_1.rst``),
+so the stage times below are not those of a machine to itself.
+
+Why the fourth run's port skew failed
+-------------------------------------
+
+The fourth run buffered every tree net across the keep-out K at K's corner
+after the tree builder had balanced the tree. A scratch script read the late
+clock arrival at SS of every register of that run's final top on its
+extracted wires, grouped by the K buffers above the register:
+
+.. code-block:: text
+
+   K buffers above the register     registers   mean (ps)
+   none (level-1 branch 1_0)             3,627      610.8
+   clkkeep_2 (level 1)                   1,005      629.3
+   clkkeep_2 and clkkeep_3 (level 3)       539      725.5
+   clkkeep_2 and clkkeep_4 (level 3)       731      714.3
+   clkkeep_2, _4 and _5 (leaf)              61      729.2
+   clkkeep_2, _4 and _6 (leaf)              73      754.2
+
+The tree crossed K at its first and third levels and on two leaf nets,
+because the builder's H-tree cut the strip without regard to K. Each corner
+buffer came after the balance, so 2,409 registers arrived 19 to 143 ps late.
+The registers' mean moved with them, the control stream's registers in the
+early half stood 55.7 ps before it (port skew), and the pool's paths across
+the halves took 1,117 hold buffers.
+
+The fix: a tree for the registers east of K
+-------------------------------------------
+
+The tree stage now moves the clock pins of the 1,152 registers east of K
+(the pool's east part and the links of lanes 5 to 7) to a net of their own
+before the builder runs. A chain of five BUFx12 from the clock port along
+the strip's south edge, under K, drives that net, and the builder builds
+both trees in one run (``5950d0b``; a second run of the builder for the east
+net alone stopped in its characterization with CTS-0065). Delay buffers at
+the chain's foot bring the east registers' mean to within 12 ps of the west
+registers' mean at SS. The tree stage, the route stage and the ECO all run
+that balance (``flow/top/east.tcl``, ``7f6b700``), the last two on the global
+routes and on the extracted wires. The ECO also repairs every endpoint of a
+path that a lane launches to 8 ps (``5950d0b``), since flat timing read two
+link registers at -2.9 ps where the fourth run's ECO had left 2 ps.
+
+Fifth run (``5950d0b``), stopped at the detailed route
+------------------------------------------------------
+
+The tree stage met its balance on the placement's estimate, but the root
+balance then compared the west registers' late arrival with a reference
+taken midway between early and late, and left the lanes' registers 24 ps
+after the top's registers at SS. The lane class took 2,049 hold buffers.
+The balance was corrected to the sign-off's measure (midway between early
+and late) before the run. On the global routes the capture of
+``u_link5/lane_cmd_addr[0]`` then came 90 ps before its launch in
+``u_decode``, and setup was -39.5 ps after the route stage's repair. The run
+was stopped in its detailed route, and the route stage and the ECO got the
+east balance of their own (``7f6b700``).
+
+Sixth run (``7f6b700``): tree stage to sign-off
+-----------------------------------------------
+
+.. code-block:: text
+
+   cts: 1152 register clock pins east of K (mean x 476.7 um) on a tree of their own, 4884 west of it
+   cts: east chain of 5 buffers from 297.372 um to 476.68394531250044 um
+   keepout_tree: 2 tree nets across K buffered
+   cts: 0 root delay buffers taken off and 1 added; west registers' mean 570.0 ps, lanes' registers 578.6 ps at SS (insertion 259.1 ps)
+   east: cts: east registers' mean 573.6 ps (SS) and 356.6 ps (FF), west registers' 570.0 ps and 345.6 ps, 11 delay buffers added, 0 taken off
+   hold_repair: top endpoints, margin 15.0 ps      Inserted 1384 hold buffers.
+   hold_repair: scan endpoints, margin 6.0 ps      Inserted 31 hold buffers.
+   hold_repair: lane endpoints, margin 11.0 ps     Inserted 1311 hold buffers.
+   cts: setup at SS WNS 10.3 ps TNS 0.0 ps, hold at FF WNS 6.5 ps TNS 0.0 ps
+
+Only the lanes' tree still crosses K (two nets). The global route:
+
+.. code-block:: text
+
+   global route: setup at SS WNS -176.9 ps TNS -29307.7 ps, hold at FF WNS 3.3 ps TNS 0.0 ps
+   east: route: east registers' mean 575.9 ps (SS) and 356.9 ps (FF), west registers' 586.5 ps and 358.1 ps, 0 delay buffers added, 0 taken off
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   global route repaired: setup at SS WNS -76.9 ps TNS -209.0 ps, hold at FF WNS 4.6 ps TNS 0.0 ps
+
+Four endpoints missed setup after the repair: ``u_pool/expired`` (-76.9 ps,
+from ``u_pm_hs/clamp_open_active``, 983 ps of data path across the west
+half, its launch on the late branch of the west tree) and the command
+address registers of links 5 to 7 (-56.3 to -36.2 ps, from ``u_decode``).
+The detailed route left no marker (35.6 min). On the extracted wires the
+ECO then found one setup and one hold miss:
+
+.. code-block:: text
+
+   eco before: setup at SS WNS -7.6 ps TNS -7.6 ps, hold at FF WNS -2.9 ps TNS -2.9 ps
+   eco_clock_slew: 6645 clock inputs, 1 pin and corner pairs over the repair's bar on 1 nets
+   eco_clock_slew: clk_dsp_north: clkslew_eco_1 drives 1 of its 4 loads, 79.5 um from the driver to their centroid
+   east: eco: east registers' mean 547.0 ps (SS) and 340.5 ps (FF), west registers' 555.5 ps and 340.5 ps, 0 delay buffers added, 0 taken off
+   eco: 1 hold endpoints under 2.0 ps
+   eco: 0 hold endpoints under 8.0 ps on paths from the lanes
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 16 cells changed, 304 nets to reroute
+   check: detailed route markers after the ECO passed (0 markers)
+   eco after: setup at SS WNS 6.4 ps TNS 0.0 ps, hold at FF WNS 3.5 ps TNS 0.0 ps
+   eco: round 2 not needed, database kept
+   final func800: setup at SS WNS 13.0 ps TNS 0.0 ps, hold at FF WNS 3.5 ps TNS 0.0 ps
+
+The tree met the clock slew limits of ``make clock-slew`` before the ECO at
+every pin but one, at FF: the north copies' net, 47.5 ps against 46.6 ps,
+which the ECO's repair buffered. No pin was over at SS.
+
+The sign-off (``signoff run signoff/equ_top.toml -j 6 --release``) passed
+``slack`` 63 of 63, ``routing``, ``ir``, ``power``, ``electrical`` and every
+other check that it reached, and failed ``clocks`` on one item:
+
+.. code-block:: text
+
+   FAIL  clocks       23 of 24 items passed, 2459 s
+           fail port_skew/func800/SS/clk_dsp: 0.050414 ns (at most 0.05), u_clamp_en6_north/clamp_on$_DFFE_PN1N_/CLK at 0.504, mean 0.5544; 1 of 39 port registers over
+
+The control stream's registers are no longer the port skew's worst. The
+north copies are: the ECO's clock slew buffer went ahead of the copy of
+lane 7 alone, and the north balance, which brought the latest copy to the
+registers' mean, left the other three about 50 ps early. That run was
+stopped before its DRC and record checks, and the north balance now brings
+the copies' mean arrival, measured as the sign-off measures it, to the
+registers' mean (``a6d7230``).
