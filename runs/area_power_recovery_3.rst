@@ -129,3 +129,110 @@ registers' mean, left the other three about 50 ps early. That run was
 stopped before its DRC and record checks, and the north balance now brings
 the copies' mean arrival, measured as the sign-off measures it, to the
 registers' mean (``a6d7230``).
+
+Seventh run (``a6d7230``): the ECO again, and sign-off
+------------------------------------------------------
+
+The ECO and the final stage ran again in the same build, at the lowest CPU
+priority:
+
+.. code-block:: text
+
+   eco before: setup at SS WNS -7.6 ps TNS -7.6 ps, hold at FF WNS -2.9 ps TNS -2.9 ps
+   eco_clock_slew: 1 buffers added
+   north: copies at 561.8 ps (SS) and 342.5 ps (FF), registers' mean 555.2 ps and 340.5 ps, 5 delay buffers added, 0 taken off
+   east: eco: east registers' mean 547.0 ps (SS) and 340.5 ps (FF), west registers' 555.5 ps and 340.5 ps, 0 delay buffers added, 0 taken off
+   eco: 18 cells changed, 321 nets to reroute
+   check: detailed route markers after the ECO passed (0 markers)
+   eco: round 2 not needed, database kept
+   final func800: setup at SS WNS 12.5 ps TNS 0.0 ps, hold at FF WNS 3.5 ps TNS 0.0 ps
+   check_vt_util: SLVT passed, 6608 of 41261 cells (16.0%) within 35%, 12.4% of the area
+   check_vt_util: utilization 75.4% of 196537.1 um2 (cells 5792.9 um2, with taps and macros 148185.6 um2), no target
+
+The copies' mean came 442 ps on the measure midway between early and late,
+113 ps before the registers' mean, where the latest copy's late arrival had
+read 487.5 ps in the sixth run: five BUFx4 brought the mean to 561.8 ps.
+
+The sign-off (``signoff run signoff/equ_top.toml -j 6 --release``, at the
+lowest CPU priority) had passed every check that it had reached when this
+record was written, among them:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1975 s
+   PASS  ir           3 of 3 items passed, 3068 s
+   PASS  clocks       24 of 24 items passed, 3619 s
+   PASS  routing      6 of 6 items passed, 4363 s
+
+Its DRC was still running, and its ``record`` check must fail on the
+changed cell area and wire length, as in the fourth run, until a release
+records them. The scan shift simulation of this layout's chains, flat
+timing and the clock slew check had not run yet.
+
+Hold buffers
+------------
+
+``scripts/hold_report.tcl`` on the sixth run's final top with the flow's
+extraction (the seventh run's adds no hold buffer), against the fourth
+run's and release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Fourth run (``81cd527``)
+     - Sixth run (``7f6b700``)
+   * - scan
+     - 2,989
+     - 52
+     - 38
+   * - bin
+     - 1,009
+     - 613
+     - 1,305
+   * - link
+     - 880
+     - 819
+     - 987
+   * - pool
+     - 350
+     - 1,117
+     - 195
+   * - other
+     - 157
+     - 100
+     - 202
+   * - total
+     - 5,385
+     - 2,701
+     - 2,727
+
+The east tree took the pool's buffers back, but the bin group grew by 692.
+All 1,305 bin buffers sit on paths from the input ports to the lanes' bin
+inputs that meet hold at FF without them: they are there for the flow's
+margins on that class (the tree stage's 11 ps, the inputs' hold budgets
+tightened by 15 ps and 6 ps more uncertainty on the lanes' clock pins).
+The tree stage's lane class took 218, 622 and 1,311 buffers on the layouts
+of ``4b9af03``, ``81cd527`` and ``7f6b700``. On the last two the lanes'
+registers stood +4.1 and +2.0 ps from the top registers' mean at SS
+(``hold_report.tcl`` on the tree stage's databases), so that offset alone
+does not explain the count; the cause is not found.
+
+Scratch experiments
+-------------------
+
+- Threshold voltages by slack: a scratch script swapped cells of the fourth
+  run's final top to the next higher threshold voltage by odb
+  (``swapMaster``), in batches by setup slack. The first batch (4,745 cells
+  with over 200 ps) left setup and hold as they were; the second (5,123
+  cells over 120 ps) took setup at SS to -125.4 ps, and the step that swaps
+  back every cell under 15 ps found none. ``report_power`` also read zero
+  for every group after the first swap in the same session. The leakage
+  saving was not measured, and the swap is not in the flow.
+- The hold repair's false paths: on the fourth run's final top,
+  ``set_false_path -hold -to`` the SI pin of ``u_pool/model_beats[20]``
+  leaves ``report_checks -to`` its D pin at the same slack (152.4 ps), so
+  the timer keeps the D pin. That the repair in the class passes leaves such
+  D pins at the scan class's margin therefore lies in the resizer's
+  repair, as seen on the ECO of ``1de177c``.

@@ -386,14 +386,130 @@ here, longer than a session. Every finished stage keeps its content stamp
 in that clone's build, so the same command in the same clone goes on from
 the top's ECO.
 
-What this run does not show
+Clean-checkout run, third attempt
+---------------------------------
+
+A clean clone of ``54a328f`` with an empty build (``build`` linked to an
+empty folder, ``HOME`` empty) started ``make -j4 signoff JOBS=12
+SIGNOFF_FLAGS=--release`` at 13:20:27 UTC on the 27th, on the machine of
+the second attempt (15 cores, 47 GB). Beside it ran a rebuild of the top
+from its tree stage in another clone and build (``area_power_recovery_3.rst``),
+at the default priority through its detailed route and ECO and at the
+lowest priority from 16:58, and short report scripts. ``make signoff`` ended
+at 18:08:44 UTC with exit status 0, after 4 h 48 min, and ``make handoff``
+ran next. The stage times, from the clone's ``build/stage_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Wall time
+   * - ``lane-synth``, ``lane-floorplan``, ``lane-place``, ``lane-abstract``
+     - 13:35
+     - 3 min 18 s, 12 s, 10 min 40 s, 40 s
+   * - ``top-synth``, ``top-floorplan``, ``top-place``
+     - 13:45
+     - 1 min 11 s, 13 s, 8 min 14 s
+   * - ``lane-cts``, ``lane-route``, ``lane-detail``
+     - 14:08
+     - 2 min 21 s, 7 min 02 s, 24 min 00 s
+   * - ``lane-eco``, ``lane-final``, ``lane-views``
+     - 14:29
+     - 16 min 39 s, 1 min 37 s, 2 min 25 s
+   * - ``signoff-lane``
+     - 14:51
+     - 24 min 32 s
+   * - ``top-cts``, ``top-route``
+     - 15:01
+     - 15 min 44 s, 16 min 37 s
+   * - ``top-detail``
+     - 15:38
+     - 36 min 56 s
+   * - ``top-eco`` (both rounds), ``top-final``
+     - 16:40
+     - 59 min 47 s, 2 min 02 s
+   * - ``reset-x``, ``vt-util``, ``x400g``
+     - 16:59
+     - lane 18 s and top 3 min 58 s, 4 s and 9 s, 19 min 15 s
+   * - ``signoff-top``
+     - 17:41
+     - 61 min 00 s
+   * - ``scan-sim``
+     - 17:45
+     - lane 3 min 58 s, top 60 min 49 s
+   * - ``clock-slew``, ``flat-timing``
+     - 17:56
+     - 3 min 57 s, 11 min 44 s
+   * - ``signoff-lane-reseed``, ``ir-total-reseed``, ``ir-maps``
+     - 18:09
+     - 22 min 40 s, 39 s, 51 s
+
+The sign-off's verdicts, both with ``--release`` (``report.json``:
+``"release": true``, signoff 1.6d):
+
+.. code-block:: text
+
+   SIGNOFF PASS equ_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS equ_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are release 1.1's, as recorded above: at the top 43,893 placed
+cells, 5,974.0 um2 of cell area, setup +2.0 ps at SS and hold +7.0 ps at FF,
+port skew 46.2 ps, 356.0 mW on the workload with 0.121 mW of leakage in the
+top's own cells, and 1.17% of IR drop on VSS; at the lane 63,046 placed
+cells, setup +8.3 ps and hold +5.6 ps. The ECO's first round logged the same
+figures as in the second attempt (setup -6.6 ps before it, 26 pin and corner
+pairs over the clock slew repair's bar on 11 nets).
+
+The project's own checks, all from the same target. The scan shift
+simulation passed through the lane's 4 chains and the top's 37 (every
+chain with 0 link errors and 0 wrong ``scan_out`` samples), the four-state
+reset of both levels, the 400G simulation, the SLVT shares, flat timing in
+all six runs, the clock slew in all nine and the IR drop of both levels:
+
+.. code-block:: text
+
+   scan shift: 4 chains, longest 1356, 1484 shifts
+   PASS scan shift
+   PASS scan shift
+   PASS reset_x: no unknown control output in 500 cycles
+   PASS reset_x: no unknown control output in 500 cycles
+   PASS x400g: 400G final netlists, 1940 cycles, 1155 s
+   check_vt_util: SLVT passed, 14963 of 63046 cells (23.7%) within 35%, 22.7% of the area
+   check_vt_util: SLVT passed, 6651 of 43893 cells (15.2%) within 35%, 12.1% of the area
+   flat_timing: func800 slow, worst setup slack 2.0 ps, worst hold slack 23.0 ps
+   flat_timing: func800 fast, worst setup slack 246.5 ps, worst hold slack 2.5 ps
+   flat_timing: func400 slow, worst setup slack 2.0 ps, worst hold slack 23.9 ps
+   flat_timing: func400 fast, worst setup slack 248.6 ps, worst hold slack 5.0 ps
+   flat_timing: shift slow, worst setup slack 667.1 ps, worst hold slack 23.9 ps
+   flat_timing: shift fast, worst setup slack 827.6 ps, worst hold slack 7.0 ps
+   flat timing: 0 of 6 runs failed
+   check_clock_slew: func800 slow, 7150 pins, worst u_lane5/clk_dsp 66.8 ps against 70.0 ps, 0 violations, 29 s
+   check_clock_slew: func800 fast, 7150 pins, worst clkbuf_leaf_331_clk_dsp_regs/A 44.9 ps against 46.6 ps, 0 violations, 27 s
+   clock slew: PASS
+   ir_total: PASS VDD 1.290% of 0.63 V (at most 3.0), 8.13 mV at u_lane0 and u_ingress/hold8855 (30.64, 275.40)
+   ir_total: PASS VDDS 1.334% of 0.63 V (at most 3.0), 8.40 mV at u_lane5 and u_ingress/hold8855 (30.64, 275.40)
+   ir_total: PASS VSS 1.712% of 0.63 V (at most 3.0), 10.78 mV at u_pool/_32500_ (331.80, 36.99) (top only)
+
+``make handoff JOBS=12`` ran on that build from 18:08:44 to 18:43:59 UTC
+and exited 0. The port comparison passed in all nine pairs of views (the
+lane at SS, TT and FF, the top in func800 and func400 at each corner), with
+no port more than 2.0 ps optimistic in any of the 36 comparisons (input and
+output, setup and hold), and the Liberty and GDS checks passed:
+
+.. code-block:: text
+
+   handoff:   check: input hold paths passed (393 ports, 0 missing, 0 extra, 0 more than 2.0 ps optimistic, view minus flat from -59.3 ps at scan_in[12] to -0.7 ps at scan_in[4])
+   handoff:   check: output hold paths passed (546 ports, 0 missing, 0 extra, 0 more than 2.0 ps optimistic, view minus flat from -17.0 ps at tap_data[66] to -1.5 ps at scan_out[4])
+   handoff:   check_liberty: 0 checks failed
+   handoff:   check_gds: 0 checks failed in 22 s
+   manifest: wrote /work/clean11/build/handoff/MANIFEST.txt (69 lines)
+
+What these runs do not show
 ---------------------------
 
-It does not show that the flow rebuilds release 1.1 from an empty build.
-The first clean run was stopped by the machine; the second rebuilt and
-signed off the lane and rebuilt the top byte for byte up to its detailed
-route, and ended with the session in the top's ECO. The design is not
-signed off until such a run passes at both levels (``signoff/pending``).
-The flow repeats exactly at its pinned thread counts, which both clean
-runs showed for every stage up to the top's ECO, but the ECO of
-``9a4ecd5`` has run to its end once only.
+The first clean run was stopped by the machine and the second ended with
+the session in the top's ECO. The third rebuilt both levels from an empty
+build in one command and passed, so release 1.1 is signed off from a clean
+checkout. Its machine was shared with another top run for most of it, which
+is why its stage times exceed the four hours that the stages take alone.

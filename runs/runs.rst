@@ -457,3 +457,52 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
        lanes; 2,701 hold buffers against 5,385,
        3.0% less cell area, no power saved; not a release
 
+   * - ``54a328f``
+     - both levels from a clean clone with an empty build, ``make signoff``
+       and ``make handoff``
+     - lane +8.3, top +2.0 at the sign-off
+     - lane +5.6, top +7.0 at the sign-off; flat FF +2.5
+     - 0
+     - 0 after each detailed route and ECO round
+     - 43,893 (``make vt-util``)
+     - 5,974.0
+     - release 1.1 signed off from a clean checkout: SIGNOFF PASS at both
+       levels with ``--release``, every own check passing, ``make
+       signoff`` exiting 0 after 4 h 48 min, ``make handoff`` passing
+       (``release_1_1.rst``)
+   * - ``5950d0b``
+     - top tree stage and global route, same build as ``81cd527``
+     - +10.3 after the tree; -39.5 / -262.5 at global route, repaired
+     - +6.5 after the tree, +4.3 at global route
+     - 0
+     - not reached
+     - not counted
+     - not measured
+     - the registers east of K on a tree of their own; the capture of the
+       links of lanes 5 to 7 came 90 ps before its launch in ``u_decode``
+       on the global routes; stopped in the detailed route
+       (``area_power_recovery_3.rst``)
+   * - ``7f6b700``
+     - top tree stage to final, top sign-off
+     - +10.3 after the tree, -76.9 / -209.0 at global route, -7.6 / -7.6
+       before the ECO, +13.0 / 0 final (flow), sign-off ``slack`` passing
+     - +6.5 after the tree, +4.6 at global route, -2.9 before the ECO, +3.5
+       final (flow)
+     - 0
+     - 0 after the detailed route and the ECO
+     - 41,259 (``make vt-util``)
+     - 5,792.6
+     - east balance at every stage; 2,727 hold buffers (pool 195); tree
+       within its slew limits at SS before the ECO; sign-off ``clocks``
+       failed on a north copy's port skew (50.4 ps against 50 ps), run
+       stopped before its DRC
+   * - ``a6d7230``
+     - top ECO and final again, top sign-off
+     - +12.5 / 0 final (flow)
+     - +3.5 final (flow)
+     - 0
+     - 0 after the ECO
+     - 41,261 (``make vt-util``)
+     - 5,792.9
+     - north copies balanced on their mean; sign-off passing ``clocks``,
+       ``slack`` and ``routing``, DRC still running when recorded

@@ -16,45 +16,40 @@ Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`). It adds the
 clock slew repair on the extracted wires to the ECO stage and writes new
 hand-off timing views: a late and an early view per mode and corner, with
 the sign-off's derates and `pg_pin` groups, no more optimistic than flat
-timing anywhere. `make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release` at that
-commit gave SIGNOFF PASS with the release bars at `equ_lane` (29 checks)
-and at `equ_top` (30 checks), every one of the project's own checks passed,
-the clock slew check included, and the target ended without a failed step.
-`make handoff` then passed every check of its views. That run was made on
-the build of this checkout, whose stages were all up to date by their
-content stamps, and not from a clean checkout: the clean-checkout run of the
-same flow (`9a4ecd5`) was killed by the kernel's out-of-memory killer in the
-lane's detailed route, while other runs of this release's work filled the
-machine. A second clean-checkout run of `54a328f` rebuilt the lane byte
-for byte and gave SIGNOFF PASS at `equ_lane` with `--release`, and rebuilt
-the top byte for byte through its detailed route, but it ended during the
-top's ECO, when the session did, after about four hours beside other runs.
-On the present machine with nothing else running, the stages of a whole
-run take about four hours. The design is therefore not signed off until a `make
-signoff` from a clean checkout passes at both levels. The figures below are from release 1.1's run where
-they name it.
+timing anywhere. From a clean clone of that commit with an empty `build/`
+and an empty `HOME`, `make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`
+rebuilt both levels and gave SIGNOFF PASS with the release bars at
+`equ_lane` (29 checks) and at `equ_top` (30 checks). Every one of the
+project's own checks passed, the clock slew check included, and the target
+exited 0 after 4 h 48 min on 15 cores shared with another top run. `make
+handoff` then passed every check of its views. Release 1.1 is therefore
+signed off, from that run. Its figures equal those of the earlier release
+run on an up-to-date build, and the figures below are from release 1.1's
+runs where they name it.
 
 The commits after release 1.1 change the top's tree stage to recover area
-and leakage: its scan chains are stitched again by clock leaf, hold is
-repaired with a margin for each class of path, the tree nets that cross the
-keep-out K get a buffer at K's corner so that the tree stage sees their
-detour, and the ECO repairs hold only where the extracted wires come within
-2 ps of a miss (`runs/area_power_recovery.rst`,
-`runs/area_power_recovery_2.rst`). `make -j4 signoff JOBS=12
-SIGNOFF_FLAGS=--release` at `81cd527`, on a build that began empty on a new
-machine but whose checkout moved across this session's commits between
-stages (so not one clean-checkout run), gave SIGNOFF PASS at `equ_lane` and SIGNOFF FAIL at `equ_top`:
-`slack` (63 of 63), `routing`, `drc` and every other check but two passed,
-and `clocks` failed on clk_dsp's port skew at SS (55.7 ps against 50 ps),
-which the unbalanced branches behind the K buffers cause, while `record`
-failed on the changed cell area and wire length. Of the project's checks,
-flat timing failed at FF (hold -2.9 ps into two lanes' link registers, which
-the ECO's new 2 ps threshold leaves short), and the scan shift through the
-new chains, clock slew, IR, reset and 400G checks passed. That layout has 2,701 hold
-buffers where release 1.1 has 5,385, 3.0% less cell area at the top, and
-met the clock slew limits at SS before the ECO (one pin over at FF), but the
-top's own cells take 0.4 mW more power and leak as much. It is not a
-release, and release 1.1 stays the current release.
+and leakage; none of them is a release. The scan chains are stitched again
+by clock leaf, hold is repaired with a margin for each class of path, and
+the ECO repairs hold only where the extracted wires come within 2 ps of a
+miss, or 8 ps on paths that a lane launches (`runs/area_power_recovery.rst`,
+`runs/area_power_recovery_2.rst`). Buffering the tree nets across the
+keep-out K at its corner (`81cd527`) left the tree within its slew limits
+at SS before the ECO, but the branches behind those buffers came 19 to
+143 ps late, so the port skew failed at SS (55.7 ps against 50 ps). Since
+`7f6b700` the registers east of K have a clock tree of their own, fed by
+one chain of buffers under K and balanced on the west registers' mean at
+the tree stage, on the global routes and in the ECO
+(`runs/area_power_recovery_3.rst`). That layout, built from the tree
+stage in the build of `81cd527`, has setup +13.0 ps and hold +3.5 ps on the
+flow's extraction, 2,727 hold buffers against release 1.1's 5,385, and
+3.0% less cell area at the top. Its sign-off failed one `clocks` item, the
+port skew of a north clamp-enable copy, 50.4 ps against 50 ps. The ECO was
+then run again at `a6d7230` with the north copies balanced on their mean
+(`runs/area_power_recovery_3.rst`): setup +12.5 ps and hold +3.5 ps on the
+flow's extraction, and its sign-off passed every check that it had reached
+when this was written, `clocks` (24 of 24), `slack` (63 of 63) and
+`routing` among them, with DRC still running and `record` bound to fail on
+the changed area.
 
 Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
 checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
@@ -102,7 +97,7 @@ power and IR figures.
 | Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +6.3 ps / +8.0 ps after two rounds: 11 BUFx12 in front of the clock pins over their slew limits in the first, the setup and hold that they cost repaired in the second | `runs/clock_slew.rst`, `54a328f` |
 | Top detailed route | 0 markers | 0 after the route, 0 after each ECO round | `runs/top_backend.rst`, `54a328f` |
 | Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release`, 30 checks (DRC on 408 of the die's 2,040 windows, the tool's sample; LVS by tracing, routing, slack, clocks, electrical, ir, levels, goals and record among them) | `runs/release_1_1.rst`, `54a328f` |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not completed for release 1.1: the second clean-checkout run gave SIGNOFF PASS at `equ_lane` with `--release` and a byte-identical lane, and a byte-identical top through its detailed route, and ended in the top's ECO when the session did (the first was killed for memory); on this checkout's up-to-date build the same command gave SIGNOFF PASS at both levels with every own check passing, in 1 h 55 min | `runs/release_1_1.rst`, `54a328f` |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | release 1.1 from a clean clone with an empty build: SIGNOFF PASS at both levels with `--release`, every own check passing, `make signoff` exiting 0 after 4 h 48 min on a shared machine, and `make handoff` passing | `runs/release_1_1.rst` (third attempt), `54a328f` |
 | Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +2.0 ps at SS, hold +7.0 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/release_1_1.rst`, `54a328f` |
 | Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 46.2 ps at most, worst register clock pin 38.9 ps at TT (`u_clamp_en4_north`; 50.2 ps on the sixth layout) | `runs/release_1_1.rst`, `54a328f` |
 | Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 304 ps at SS, worst load 18.1 fF | `runs/release_1_1.rst`, `54a328f` |
@@ -129,8 +124,9 @@ power and IR figures.
 
 Closed: the specification, reference model and RTL of both levels (frozen,
 with the lane clock gate's cell size changed); the bench with its coverage
-and mutant bars at both levels; the sign-off command's release runs at both
-levels on release 1.1's layout (SIGNOFF PASS at `equ_lane` and `equ_top`,
+and mutant bars at both levels; `make signoff` of release 1.1 from a clean
+checkout with an empty build, and `make handoff` on its result; the
+sign-off command's release runs at both levels on release 1.1's layout (SIGNOFF PASS at `equ_lane` and `equ_top`,
 slack in every mode and corner, clocks, electrical, IR, routing, LVS by
 tracing and DRC on the tool's sample of windows among them); flat timing of
 the whole hierarchy in every mode at SS and FF; the clock slew at every pin
@@ -144,26 +140,23 @@ flat timing at any port (`make handoff`, `runs/handoff_views.rst`).
 
 Open:
 
-- Sign-off from a clean checkout: release 1.1's `make signoff` passed on
-  this checkout's up-to-date build, not from an empty one. A clean run of
-  `54a328f` passed the lane's sign-off and rebuilt the lane and the top
-  through its detailed route byte for byte, and ended in the top's ECO when
-  the session did. Its build was lost with the machine before the next
-  session. On the present machine, with nothing else running, the lane's
-  stages took 65 minutes and the top's tree, global and detailed routes 44
-  to 53 minutes, so a whole clean run with the top's sign-off fits in a session
-  if it has the machine to itself. The design is signed off only once such
-  a run passes at both levels.
-- The area recovery after release 1.1 (`runs/area_power_recovery_2.rst`):
-  the branches behind the K buffers are not balanced against them, which
-  breaks the port skew limit at SS and moved hold buffers into the pool
-  (1,117 against 350). The top's hold repair by class holds the SI pins
-  false in the pass of the other endpoints, which also hides the D pins of
-  the same scan flops from that pass, so those get the scan class's margin.
-  One tree pin (`clkkeep_6`, 51.9 ps against 46.6 ps at FF) is still left to
-  the ECO's clock slew repair. The ECO's 2 ps hold threshold does not cover
-  the gap between flat timing and the lanes' views on paths out of the
-  lanes.
+- The area and power recovery after release 1.1
+  (`runs/area_power_recovery_3.rst`): the layout with the east registers
+  on a tree of their own saves 3.0% of the top's cell area and half its
+  hold buffers, but its hold buffers moved from the pool to the bin inputs
+  of the lanes (1,305, all there for the flow's margins alone), and it has
+  not been through a clean-checkout run. The top's leakage is not lower than
+  release 1.1's on any layout so far. A swap to higher threshold voltages by
+  slack was tried on a scratch copy of the fourth run's final top: its
+  first batch (4,745 cells with over 200 ps of setup slack) left setup as
+  it was, its second (5,123 cells over 120 ps) broke setup by 125 ps, and
+  its step that swaps back cells under 15 ps found none, so it is not in
+  the flow. The top's hold repair by
+  class holds the SI pins false in the pass of the other endpoints, which
+  also hides the D pins of the same scan flops from the resizer's repair in
+  that pass (the timer itself still reports those D pins), so those get the
+  scan class's margin. The north copies' balance on the middle of their
+  arrivals (`1e374b8`) has not run yet.
 - Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
   hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
   layout, after the ECO's clock slew buffers and the repairs that followed
