@@ -236,3 +236,8 @@ Scratch experiments
   the timer keeps the D pin. That the repair in the class passes leaves such
   D pins at the scan class's margin therefore lies in the resizer's
   repair, as seen on the ECO of ``1de177c``.
+
+``runs/top_floorplan_east_tree.png`` draws the seventh run's final top
+(``make pictures`` in that build, at ``a6d7230``): the top's cells in green
+and its clock tree cells in red, the east registers' tree and its chain
+along the strip's south edge under K among them.
