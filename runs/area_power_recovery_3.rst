@@ -154,8 +154,9 @@ The copies' mean came 442 ps on the measure midway between early and late,
 read 487.5 ps in the sixth run: five BUFx4 brought the mean to 561.8 ps.
 
 The sign-off (``signoff run signoff/equ_top.toml -j 6 --release``, at the
-lowest CPU priority) had passed every check that it had reached when this
-record was written, among them:
+lowest CPU priority, 1 h 48 min) passed every check but ``record``, which
+fails on the figures that the recovery changes until a release records
+them with ``--record``:
 
 .. code-block:: text
 
@@ -163,11 +164,76 @@ record was written, among them:
    PASS  ir           3 of 3 items passed, 3068 s
    PASS  clocks       24 of 24 items passed, 3619 s
    PASS  routing      6 of 6 items passed, 4363 s
+   PASS  drc          3 of 3 items passed, 6506 s
+   FAIL  record       17 of 19 items passed, 0 s
+           fail cell_area_um2: 5792.9, recorded as 5968.4 (within 119)
+           fail wire_length_um: 3.3946e+05, recorded as 3.5126e+05 (within 7.03e+03)
+   SIGNOFF FAIL equ_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-Its DRC was still running, and its ``record`` check must fail on the
-changed cell area and wire length, as in the fourth run, until a release
-records them. The scan shift simulation of this layout's chains, flat
-timing and the clock slew check had not run yet.
+The project's checks on this layout, in the same build, all passed:
+
+.. code-block:: text
+
+   scan shift: 37 chains, longest 1506, 1634 shifts
+   PASS scan shift
+   flat_timing: func800 slow, worst setup slack 8.3 ps, worst hold slack 21.8 ps
+   flat_timing: func800 fast, worst setup slack 228.8 ps, worst hold slack 3.5 ps
+   flat_timing: func400 fast, worst setup slack 230.1 ps, worst hold slack 3.5 ps
+   flat_timing: shift fast, worst setup slack 834.1 ps, worst hold slack 3.5 ps
+   flat timing: 0 of 6 runs failed
+   check_clock_slew: func800 slow, 7244 pins, worst u_lane5/clk_dsp 66.8 ps against 70.0 ps, 0 violations, 22 s
+   check_clock_slew: func800 fast, 7244 pins, worst u_clamp_en4_north/clamp_on$_DFFE_PN1N_/CLK 45.3 ps against 46.6 ps, 0 violations, 25 s
+   clock slew: PASS
+
+Flat FF hold is +3.5 ps in every mode, where the fourth run read -2.9 ps out
+of the lanes. The reset, 400G and IR checks did not run on this layout.
+
+Against release 1.1
+-------------------
+
+.. list-table:: Release 1.1 (clean-checkout run) against the seventh run, the top's final database
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Seventh run
+   * - Standard cells (``make vt-util``) / cell area
+     - 43,893 / 5,974.0 um2
+     - 41,261 / 5,792.9 um2 (-3.0%)
+   * - Hold buffers (``hold_report.tcl``, flow's extraction)
+     - 5,385
+     - 2,727
+   * - Power on the workload at TT (sign-off ``power``): block / top's own cells / their leakage
+     - 355.98 / 15.63 / 0.1209 mW
+     - 356.35 / 16.00 / 0.1206 mW (estimates: the SRAMs at 3 mW each)
+   * - Clock power of the top's cells
+     - 6.21 mW
+     - 6.55 mW
+   * - Setup at SS / hold at FF, sign-off
+     - +2.0 / +7.0 ps
+     - +12.6 / +3.5 ps
+   * - Flat timing, SS setup / FF hold (func800)
+     - +2.0 / +2.5 ps
+     - +8.3 / +3.5 ps
+   * - Port skew of clk_dsp at SS (sign-off ``clocks``)
+     - 46.2 ps
+     - passes (24 of 24 items)
+   * - Clock slew before the ECO's repair, extracted wires
+     - 26 pin and corner pairs on 11 nets, 6 pins at SS
+     - 1 pair at FF on 1 net, none at SS
+   * - Buffers added by the ECO's clock slew repair
+     - 11
+     - 1
+   * - SLVT share of the top's cells
+     - 15.2%
+     - 16.0%
+
+This layout halves the hold buffers, saves 3.0% of the top's cell area and
+0.3% of its leakage (0.35 uW), and gives no margin away below zero. The
+top's own cells take 0.37 mW more, 0.34 mW of it in the clock tree (the east
+chain, its 11 delay buffers and the north delays). It is not a release: it
+was built from the tree stage in an existing build, not from a clean
+checkout, and its record has not been written with ``--record``.
 
 Hold buffers
 ------------

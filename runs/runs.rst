@@ -504,5 +504,7 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 0 after the ECO
      - 41,261 (``make vt-util``)
      - 5,792.9
-     - north copies balanced on their mean; sign-off passing ``clocks``,
-       ``slack`` and ``routing``, DRC still running when recorded
+     - north copies balanced on their mean; sign-off 29 passed, failed
+       only ``record`` (the changed area); flat FF hold +3.5 ps, clock
+       slew and scan shift passing; 2,727 hold buffers, 3.0% less area,
+       0.3% less leakage, 0.37 mW more power; not a release

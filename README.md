@@ -45,11 +45,15 @@ flow's extraction, 2,727 hold buffers against release 1.1's 5,385, and
 3.0% less cell area at the top. Its sign-off failed one `clocks` item, the
 port skew of a north clamp-enable copy, 50.4 ps against 50 ps. The ECO was
 then run again at `a6d7230` with the north copies balanced on their mean
-(`runs/area_power_recovery_3.rst`): setup +12.5 ps and hold +3.5 ps on the
-flow's extraction, and its sign-off passed every check that it had reached
-when this was written, `clocks` (24 of 24), `slack` (63 of 63) and
-`routing` among them, with DRC still running and `record` bound to fail on
-the changed area.
+(`runs/area_power_recovery_3.rst`). Its sign-off passed every check but
+`record`, which fails on the changed cell area and wire length until a
+release records them (29 passed: `slack`, `clocks`, `routing` and `drc`
+among them), with setup +12.6 ps and hold +3.5 ps. Flat timing (FF hold
++3.5 ps), the clock slew and the scan shift through the 37 chains passed.
+It has 2,727 hold buffers against release 1.1's 5,385, 3.0% less cell area
+and 0.3% less leakage at the top, but its own cells take 0.37 mW more, in
+the clock tree. It was built from the tree stage in an existing build, so it
+is not a release, and release 1.1 stays the current release.
 
 Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
 checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
@@ -144,9 +148,9 @@ Open:
   (`runs/area_power_recovery_3.rst`): the layout with the east registers
   on a tree of their own saves 3.0% of the top's cell area and half its
   hold buffers, but its hold buffers moved from the pool to the bin inputs
-  of the lanes (1,305, all there for the flow's margins alone), and it has
-  not been through a clean-checkout run. The top's leakage is not lower than
-  release 1.1's on any layout so far. A swap to higher threshold voltages by
+  of the lanes (1,305, all there for the flow's margins alone), it saves
+  only 0.3% of the top's leakage while its clock tree takes 0.34 mW more,
+  and it has not been through a clean-checkout run. A swap to higher threshold voltages by
   slack was tried on a scratch copy of the fourth run's final top: its
   first batch (4,745 cells with over 200 ps of setup slack) left setup as
   it was, its second (5,123 cells over 120 ps) broke setup by 125 ps, and
