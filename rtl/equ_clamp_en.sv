@@ -4,8 +4,12 @@
 // gates, so that the enable does not cross the die in the cycle in which the
 // clamped outputs leave it. The power handshake gives its state as two
 // registered flags (ACTIVE, DRAIN); the copy reads the summary busy bits
-// itself, so that they reach each copy directly. The clamps pass in the cycle
-// after the state was ACTIVE, or DRAIN with a summary beat in flight.
+// itself, so that they reach each copy directly. With DRAIN_OPEN = 0 the
+// clamps pass in the cycle after the state was ACTIVE, or DRAIN with a
+// summary beat in flight; with DRAIN_OPEN = 1, after ACTIVE or DRAIN, so
+// that the taps of the bins taken before DRAIN still leave. pass_intake
+// passes the bins: it is pass while the copy still sees ACTIVE, and closes
+// as soon as it sees the state leave ACTIVE.
 //
 // DELAY register stages on those inputs let a copy lie far from them. Such a
 // copy opens and closes DELAY cycles after one without. The plan's power
@@ -16,7 +20,8 @@
 // test.
 module equ_clamp_en #(
   parameter int BUSY_WIDTH = 1,
-  parameter int DELAY      = 0
+  parameter int DELAY      = 0,
+  parameter bit DRAIN_OPEN = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -24,7 +29,8 @@ module equ_clamp_en #(
   input  logic                  open_active,
   input  logic                  open_drain,
   input  logic [BUSY_WIDTH-1:0] busy,
-  output logic                  pass
+  output logic                  pass,
+  output logic                  pass_intake
 );
 
   logic clamp_on;
@@ -60,7 +66,7 @@ module equ_clamp_en #(
     assign busy_seen   = busy_line[DELAY-1];
   end
 
-  assign close_next = !(active_seen || (drain_seen && busy_seen));
+  assign close_next = !(active_seen || (drain_seen && (DRAIN_OPEN || busy_seen)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,6 +76,7 @@ module equ_clamp_en #(
     end
   end
 
-  assign pass = !clamp_on;
+  assign pass        = !clamp_on;
+  assign pass_intake = pass && active_seen;
 
 endmodule

@@ -20,7 +20,6 @@ module equ_ctl_decode (
 
   localparam int GUARD_CYCLES = 4;
   localparam int QUEUE_DEPTH  = 16;
-  localparam int MAX_TIMEOUT  = 128;
 
   typedef struct packed {
     logic [17:0] err_limit;
@@ -179,8 +178,8 @@ module equ_ctl_decode (
         8'(REG_ERR_LIMIT):    staged.err_limit    <= word_data[17:0];
         REG_ALPHA_SHIFT:      staged_alpha        <= word_data[2:0];
         REG_POOL_TIMEOUT: begin
-          if (word_data[7:0] == 8'd0 || word_data[7:0] > 8'(MAX_TIMEOUT)) begin
-            staged_timeout <= 8'(MAX_TIMEOUT);
+          if (word_data[7:0] == 8'd0 || word_data[7:0] > MAX_POOL_TIMEOUT) begin
+            staged_timeout <= MAX_POOL_TIMEOUT;
           end else begin
             staged_timeout <= word_data[7:0];
           end

@@ -51,7 +51,6 @@ module equ_lane #(
   logic [63:0]  model_data;
   logic         bin_restore;
   logic         bin_copy;
-  logic         blend_cancel;
 
   // re-seed
   logic         seed_valid;
@@ -202,7 +201,6 @@ module equ_lane #(
     .model_data    (model_data),
     .cfg_gain      (cfg_gain),
     .cfg_det_floor (cfg_det_floor),
-    .blend_cancel  (blend_cancel),
     .acc_valid     (acc_valid),
     .acc_bin       (acc_bin),
     .seed_valid    (seed_valid),
@@ -235,8 +233,7 @@ module equ_lane #(
     .model_beat       (model_beat),
     .model_data       (model_data),
     .bin_restore      (bin_restore),
-    .bin_copy         (bin_copy),
-    .blend_cancel     (blend_cancel)
+    .bin_copy         (bin_copy)
   );
 
   // working taps

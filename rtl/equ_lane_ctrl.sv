@@ -27,8 +27,7 @@ module equ_lane_ctrl
   output logic [1:0]  model_beat,
   output logic [63:0] model_data,
   output logic        bin_restore,
-  output logic        bin_copy,
-  output logic        blend_cancel
+  output logic        bin_copy
 );
 
   // take the magnitude of a 10-bit component
@@ -199,7 +198,13 @@ module equ_lane_ctrl
     end
   end
 
-  // judge each block when its bin 63 reaches t+5, where the re-seed reports the bin's blend
+  // Judge each block when its bin 63 reaches t+5, where the re-seed reports
+  // the bin's blend. A block is steady when none of its bins and none of the
+  // previous block's bins were blended, restored or part of the sweep, so
+  // that its errors come from taps that the lane found itself. A steady block
+  // that passes is clean. Only a steady block that fails calls a restore, so
+  // restored taps that no longer fit the channel do not call the next one,
+  // and a re-seed's blend always runs through.
   logic role_copy;
   logic role_restore;
   logic block_disturbed;
@@ -209,13 +214,15 @@ module equ_lane_ctrl
   logic block_end;
   logic bin_disturbed;
   logic disturbed_total;
+  logic block_steady;
   logic block_clean;
   logic good_after;
 
   assign block_end    = e5_valid && e5_last;
   assign bin_disturbed   = e5_valid && (seed_valid || role_restore);
   assign disturbed_total = block_disturbed || bin_disturbed;
-  assign block_clean  = e5_pass && !disturbed_total && !previous_disturbed;
+  assign block_steady = !disturbed_total && !previous_disturbed;
+  assign block_clean  = e5_pass && block_steady;
   assign good_after   = good_valid || role_copy;
 
   // Close a cut block at the next bin 0, when the drain has emptied the pipeline.
@@ -248,7 +255,7 @@ module equ_lane_ctrl
       previous_disturbed <= block_disturbed || role_restore;
     end else if (block_end) begin
       role_copy       <= block_clean;
-      role_restore    <= !e5_pass && good_after;
+      role_restore    <= !e5_pass && block_steady && good_after;
       block_disturbed    <= 1'b0;
       previous_disturbed <= disturbed_total;
       good_valid      <= good_after && !block_clean;
@@ -257,8 +264,9 @@ module equ_lane_ctrl
     end
   end
 
-  assign bin_restore  = e5_valid && role_restore;
+  // A blended bin keeps its blend in a restore block, so that every bin of a
+  // re-seed gets its seed.
+  assign bin_restore  = e5_valid && role_restore && !seed_valid;
   assign bin_copy     = e5_valid && role_copy;
-  assign blend_cancel = e5_valid && e5_first && role_restore;
 
 endmodule

@@ -31,7 +31,10 @@ package equ_pkg;
   localparam logic [7:0] REG_ALPHA_SHIFT  = 8'h80;
   localparam logic [7:0] REG_POOL_TIMEOUT = 8'h81;
   localparam logic [2:0] RST_ALPHA_SHIFT  = 3'd2;
-  localparam logic [7:0] RST_POOL_TIMEOUT = 8'd96;
+  localparam logic [7:0] RST_POOL_TIMEOUT = 8'd80;
+  // Largest POOL_TIMEOUT: the sweep on the timeout and the rest of the loop
+  // (about 165 cycles) stay within the loop latency of 256 cycles.
+  localparam logic [7:0] MAX_POOL_TIMEOUT = 8'd80;
 
   // control packets
   localparam logic [7:0] PKT_CONFIG = 8'hC5;

@@ -25,6 +25,12 @@ module equ_pm_hs (
   localparam logic [1:0] CODE_DOWN_REQ = 2'b10;
 
   localparam int SWEEP_CYCLES = 64;
+  // Cycles of DRAIN at least. The north copies stop the bins in the first two
+  // cycles of DRAIN, the tap of the last bin taken leaves up to
+  // TAP_LATENCY + 11 cycles after it (a held bin), and the north copies close
+  // two cycles after the state enters CLAMP, so every tap has left the
+  // clamps before they close.
+  localparam int ISO_DRAIN_CYCLES = TAP_LATENCY + DRAIN_CYCLES + 3;
 
   typedef enum logic [2:0] {
     ISOLATED,
@@ -162,7 +168,7 @@ module equ_pm_hs (
         end
       end
       DRAIN: begin
-        if (!summary_busy) begin
+        if (!summary_busy && step_count == 0) begin
           state_next = CLAMP;
         end
       end
@@ -172,7 +178,7 @@ module equ_pm_hs (
     endcase
   end
 
-  // count the reset and sweep steps
+  // count the reset, sweep and drain steps
   always_ff @(posedge clk_dsp) begin
     if (!rst_dsp_n) begin
       step_count <= '0;
@@ -180,6 +186,8 @@ module equ_pm_hs (
       step_count <= 6'(LANE_RESET_CYCLES - 1);
     end else if (state == UP_RESET && step_count == 0) begin
       step_count <= 6'(SWEEP_CYCLES - 1);
+    end else if (state == ACTIVE && down_req) begin
+      step_count <= 6'(ISO_DRAIN_CYCLES - 1);
     end else if (step_count != 0) begin
       step_count <= step_count - 1'b1;
     end
@@ -202,14 +210,15 @@ module equ_pm_hs (
 
   // State flags of the clamp enables
   //
-  // The clamps are open in ACTIVE and, while a summary beat is in flight, in
-  // DRAIN. The clamp enable registers themselves (equ_clamp_en) sit beside
-  // the clamp gates and read the busy bits directly. Each takes these two
-  // flags, registered here so that only a wire lies between them and the
-  // copies. A copy therefore opens in the second cycle of ACTIVE, one cycle
-  // after the state, which no transfer can see: the lanes' bins and outputs
-  // are all clamped in that cycle. It closes in the cycle in which the state
-  // enters CLAMP, the only transition that closes the clamps.
+  // The bins pass in ACTIVE, the taps in ACTIVE and DRAIN, and the summaries
+  // in ACTIVE and, while a summary beat is in flight, in DRAIN. The clamp
+  // enable registers themselves (equ_clamp_en) sit beside the clamp gates
+  // and read the busy bits directly. Each takes these two flags, registered
+  // here so that only a wire lies between them and the copies. A copy
+  // therefore opens in the second cycle of ACTIVE, one cycle after the
+  // state, which no transfer can see: the lanes' bins and outputs are all
+  // clamped in that cycle. The taps and summaries close in the cycle in
+  // which the state enters CLAMP, the only transition that closes them.
   always_ff @(posedge clk_dsp) begin
     if (!rst_dsp_n) begin
       clamp_open_active <= 1'b0;

@@ -10,13 +10,15 @@ module equ_pool (
   input  logic [2:0]   cfg_alpha_shift,
   input  logic [7:0]   cfg_pool_timeout_next,
   input  logic [1:0]   beat_next,
-  output logic [7:0]   active,
+  output logic [7:0]   sweep_lanes,
   output logic [1:0]   period_tag,
   output logic         sweep_done,
   output logic         sweep_skip,
   output logic [511:0] model_beats,
   output logic [7:0]   sum_busy
 );
+
+  import equ_pkg::*;
 
   // Sweep steps. Value i of the sweep leaves the report store on step i,
   // reaches the smoother bank on step i + 5 and the staging line on step i + 7.
@@ -49,6 +51,7 @@ module equ_pool (
   endfunction
 
   logic [1:0]  tag;
+  logic [7:0]  active;
   logic [7:0]  reported;
   logic [7:4]  joined;
   logic [7:0]  timer;
@@ -76,7 +79,7 @@ module equ_pool (
   // expired is timer >= timeout, registered from both values' next ones, so
   // that the start decision, which stops every report store, comes straight
   // from registers.
-  assign timeout_next = (cfg_pool_timeout_next == 8'd0 || cfg_pool_timeout_next > 8'd128) ? 8'd128 : cfg_pool_timeout_next;
+  assign timeout_next = (cfg_pool_timeout_next == 8'd0 || cfg_pool_timeout_next > MAX_POOL_TIMEOUT) ? MAX_POOL_TIMEOUT : cfg_pool_timeout_next;
   assign sweep_start  = !sweeping && timer_running && (waiting == 8'd0 || expired);
   assign sweep_empty  = sweep_start && reported == 8'd0;
   assign sweep_finish = sweeping && step == LAST_STEP;
@@ -215,6 +218,16 @@ module equ_pool (
       end else if (sweeping) begin
         step <= step + 5'd1;
       end
+    end
+  end
+
+  // the lanes that receive the model: the active set of the cycle that
+  // captures R
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_lanes <= 8'd0;
+    end else if (sweep_start) begin
+      sweep_lanes <= active;
     end
   end
 

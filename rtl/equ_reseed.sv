@@ -9,7 +9,6 @@ module equ_reseed
   input  logic [63:0]  model_data,
   input  logic [15:0]  cfg_gain,
   input  logic [15:0]  cfg_det_floor,
-  input  logic         blend_cancel,
   input  logic         acc_valid,
   input  logic [5:0]   acc_bin,
   output logic         seed_valid,
@@ -443,13 +442,11 @@ module equ_reseed
   // overwrites c.
   assign blend_start = running && step == 7'(STEP_BLEND) && !model_last;
   assign seed_load   = running && step == 7'(STEP_LOAD) && !model_last;
-  assign blend_bin   = acc_valid && !blend_cancel && (blend_start || blend_left != 7'd0);
+  assign blend_bin   = acc_valid && (blend_start || blend_left != 7'd0);
 
   // count the bins left in the blend
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blend_left <= '0;
-    end else if (blend_cancel) begin
       blend_left <= '0;
     end else if (blend_start) begin
       blend_left <= acc_valid ? 7'd63 : 7'd64;

@@ -14,7 +14,7 @@ module equ_seq (
   output logic         queue_pop,
   input  logic [143:0] lane_shadow,
   input  logic         upper_up,
-  input  logic [7:0]   active,
+  input  logic [7:0]   sweep_lanes,
   input  logic         replay_req,
   output logic         replay_done,
   output logic [7:0]   cmd_valid,
@@ -72,8 +72,8 @@ module equ_seq (
   end
 
   // Send each beat in the cycle after its fetch to the lanes that were active
-  // at the sweep. A lane takes the whole burst or none of it, so it never sees
-  // beat 3 alone.
+  // when the sweep captured its reporting set (sweep_lanes). A lane takes the
+  // whole burst or none of it, so it never sees beat 3 alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       model_send  <= 1'b0;
@@ -83,7 +83,7 @@ module equ_seq (
       model_send <= fetch_active;
       model_beat <= beat_sel;
       if (sweep_done && !sweep_skip) begin
-        burst_lanes <= active;
+        burst_lanes <= sweep_lanes;
       end
     end
   end

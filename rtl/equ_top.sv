@@ -26,7 +26,7 @@ module equ_top (
   output logic [36:0]   scan_out
 );
 
-  logic [7:0]    pool_active;
+  logic [7:0]    sweep_lanes;
   logic          rst_sync_n;
   logic          pm_rst_sync_n;
   logic          clamp_rst_n;
@@ -39,6 +39,7 @@ module equ_top (
   logic          clamp_open_drain;
   logic [11:0]   summary_busy_bits;
   logic [7:4]    clamp_pass_north;
+  logic [7:4]    clamp_intake_north;
   logic [7:4]    clamp_pass_south;
   logic          replay_req;
   logic          replay_done;
@@ -160,7 +161,7 @@ module equ_top (
     .queue_pop   (queue_pop),
     .lane_shadow (lane_shadow),
     .upper_up    (upper_up),
-    .active      (pool_active),
+    .sweep_lanes (sweep_lanes),
     .replay_req  (replay_req),
     .replay_done (replay_done),
     .cmd_valid   (seq_cmd_valid),
@@ -207,7 +208,7 @@ module equ_top (
     .cfg_alpha_shift       (cfg_alpha_shift),
     .cfg_pool_timeout_next (cfg_pool_timeout_next),
     .beat_next             (beat_next),
-    .active                (pool_active),
+    .sweep_lanes           (sweep_lanes),
     .period_tag            (period_tag),
     .sweep_done            (sweep_done),
     .sweep_skip            (sweep_skip),
@@ -461,7 +462,8 @@ module equ_top (
   // Clamp enables of lane 4, one beside each group of clamp gates
   equ_clamp_en #(
     .BUSY_WIDTH (12),
-    .DELAY      (1)
+    .DELAY      (1),
+    .DRAIN_OPEN (1'b1)
   ) u_clamp_en4_north (
     .clk         (clk_dsp),
     .rst_n       (clamp_rst_n),
@@ -469,7 +471,8 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_north[4])
+    .pass        (clamp_pass_north[4]),
+    .pass_intake (clamp_intake_north[4])
   );
 
   equ_clamp_en #(
@@ -481,17 +484,21 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_south[4])
+    .pass        (clamp_pass_south[4]),
+    .pass_intake ()
   );
 
   // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
-  // in the south. The north copy lies a die height from the busy bits, so it
-  // takes them through one register and opens and closes a cycle after the
-  // south one.
+  // in the south. The bins (bin_ready, bit 204, and bin_valid, bit 0) pass on
+  // the north copy's pass_intake, which closes as the copy sees the state
+  // leave ACTIVE, and the taps stay open through DRAIN. The north copy lies a
+  // die height from the power handshake, so it takes the flags through one
+  // register and opens and closes a cycle after the south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp4 (
-    .pass ({{131{clamp_pass_north[4]}}, {73{clamp_pass_south[4]}}, clamp_pass_north[4]}),
+    .pass ({clamp_intake_north[4], {130{clamp_pass_north[4]}}, {73{clamp_pass_south[4]}},
+           clamp_intake_north[4]}),
     .in   ({lane_bin_ready[4], lane_tap_valid[4], lane_tap_first[4], lane_tap_data[639:512],
             lane_sum_valid[4], lane_sum_beat[9:8], lane_sum_tag[9:8], lane_sum_data[319:256],
             lane_scan_out[19:16], bin_valid[4]}),
@@ -558,7 +565,8 @@ module equ_top (
   // Clamp enables of lane 5, one beside each group of clamp gates
   equ_clamp_en #(
     .BUSY_WIDTH (12),
-    .DELAY      (1)
+    .DELAY      (1),
+    .DRAIN_OPEN (1'b1)
   ) u_clamp_en5_north (
     .clk         (clk_dsp),
     .rst_n       (clamp_rst_n),
@@ -566,7 +574,8 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_north[5])
+    .pass        (clamp_pass_north[5]),
+    .pass_intake (clamp_intake_north[5])
   );
 
   equ_clamp_en #(
@@ -578,17 +587,21 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_south[5])
+    .pass        (clamp_pass_south[5]),
+    .pass_intake ()
   );
 
   // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
-  // in the south. The north copy lies a die height from the busy bits, so it
-  // takes them through one register and opens and closes a cycle after the
-  // south one.
+  // in the south. The bins (bin_ready, bit 204, and bin_valid, bit 0) pass on
+  // the north copy's pass_intake, which closes as the copy sees the state
+  // leave ACTIVE, and the taps stay open through DRAIN. The north copy lies a
+  // die height from the power handshake, so it takes the flags through one
+  // register and opens and closes a cycle after the south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp5 (
-    .pass ({{131{clamp_pass_north[5]}}, {73{clamp_pass_south[5]}}, clamp_pass_north[5]}),
+    .pass ({clamp_intake_north[5], {130{clamp_pass_north[5]}}, {73{clamp_pass_south[5]}},
+           clamp_intake_north[5]}),
     .in   ({lane_bin_ready[5], lane_tap_valid[5], lane_tap_first[5], lane_tap_data[767:640],
             lane_sum_valid[5], lane_sum_beat[11:10], lane_sum_tag[11:10], lane_sum_data[383:320],
             lane_scan_out[23:20], bin_valid[5]}),
@@ -655,7 +668,8 @@ module equ_top (
   // Clamp enables of lane 6, one beside each group of clamp gates
   equ_clamp_en #(
     .BUSY_WIDTH (12),
-    .DELAY      (1)
+    .DELAY      (1),
+    .DRAIN_OPEN (1'b1)
   ) u_clamp_en6_north (
     .clk         (clk_dsp),
     .rst_n       (clamp_rst_n),
@@ -663,7 +677,8 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_north[6])
+    .pass        (clamp_pass_north[6]),
+    .pass_intake (clamp_intake_north[6])
   );
 
   equ_clamp_en #(
@@ -675,17 +690,21 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_south[6])
+    .pass        (clamp_pass_south[6]),
+    .pass_intake ()
   );
 
   // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
-  // in the south. The north copy lies a die height from the busy bits, so it
-  // takes them through one register and opens and closes a cycle after the
-  // south one.
+  // in the south. The bins (bin_ready, bit 204, and bin_valid, bit 0) pass on
+  // the north copy's pass_intake, which closes as the copy sees the state
+  // leave ACTIVE, and the taps stay open through DRAIN. The north copy lies a
+  // die height from the power handshake, so it takes the flags through one
+  // register and opens and closes a cycle after the south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp6 (
-    .pass ({{131{clamp_pass_north[6]}}, {73{clamp_pass_south[6]}}, clamp_pass_north[6]}),
+    .pass ({clamp_intake_north[6], {130{clamp_pass_north[6]}}, {73{clamp_pass_south[6]}},
+           clamp_intake_north[6]}),
     .in   ({lane_bin_ready[6], lane_tap_valid[6], lane_tap_first[6], lane_tap_data[895:768],
             lane_sum_valid[6], lane_sum_beat[13:12], lane_sum_tag[13:12], lane_sum_data[447:384],
             lane_scan_out[27:24], bin_valid[6]}),
@@ -752,7 +771,8 @@ module equ_top (
   // Clamp enables of lane 7, one beside each group of clamp gates
   equ_clamp_en #(
     .BUSY_WIDTH (12),
-    .DELAY      (1)
+    .DELAY      (1),
+    .DRAIN_OPEN (1'b1)
   ) u_clamp_en7_north (
     .clk         (clk_dsp),
     .rst_n       (clamp_rst_n),
@@ -760,7 +780,8 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_north[7])
+    .pass        (clamp_pass_north[7]),
+    .pass_intake (clamp_intake_north[7])
   );
 
   equ_clamp_en #(
@@ -772,17 +793,21 @@ module equ_top (
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy_bits),
-    .pass        (clamp_pass_south[7])
+    .pass        (clamp_pass_south[7]),
+    .pass_intake ()
   );
 
   // Bits 74 to 204 and bit 0 are clamped in the north channel, bits 1 to 73
-  // in the south. The north copy lies a die height from the busy bits, so it
-  // takes them through one register and opens and closes a cycle after the
-  // south one.
+  // in the south. The bins (bin_ready, bit 204, and bin_valid, bit 0) pass on
+  // the north copy's pass_intake, which closes as the copy sees the state
+  // leave ACTIVE, and the taps stay open through DRAIN. The north copy lies a
+  // die height from the power handshake, so it takes the flags through one
+  // register and opens and closes a cycle after the south one.
   equ_clamp #(
     .WIDTH (205)
   ) u_clamp7 (
-    .pass ({{131{clamp_pass_north[7]}}, {73{clamp_pass_south[7]}}, clamp_pass_north[7]}),
+    .pass ({clamp_intake_north[7], {130{clamp_pass_north[7]}}, {73{clamp_pass_south[7]}},
+           clamp_intake_north[7]}),
     .in   ({lane_bin_ready[7], lane_tap_valid[7], lane_tap_first[7], lane_tap_data[1023:896],
             lane_sum_valid[7], lane_sum_beat[15:14], lane_sum_tag[15:14], lane_sum_data[511:448],
             lane_scan_out[31:28], bin_valid[7]}),
