@@ -114,7 +114,7 @@ First review
    * - 15
      - Pool timeout with ``n`` = 0, and stale summaries.
      - moderate
-     - Timeout from the first report (at most 128 cycles), ``n`` = 0 skips
+     - Timeout from the first report (at most 80 cycles), ``n`` = 0 skips
        the period, tags, reporting set captured at the sweep.
      - ``test=stream_errors`` (checks ``pool_timeout``, ``pool_all_stalled``, ``stale_summary``)
    * - 16
@@ -146,7 +146,7 @@ First review
        timeout.
      - minor
      - Measured from the earliest active lane, skew bound 32 cycles, timeout
-       at most 128.
+       at most 80 cycles so that the timeout path stays within 256.
      - ``test=workload`` (``FIGURE loop_cycles``)
    * - 21
      - A new model overwrote the model register mid-blend.
@@ -244,6 +244,8 @@ Second reading
        clock to stop in the cycle in which its north clamps close, a bin
        passed in that cycle would be lost.
      - moderate
-     - The lanes keep their clock and leave reset only after CLAMP, so the
-       bin passed in CLAMP reaches the lane at its last edge.
+     - The north copies stop the bins from the second cycle of DRAIN and
+       pass the taps until the first cycle of ISOLATED, and DRAIN lasts
+       until the tap of every bin taken has left, so no bin passes in CLAMP
+       and the lanes keep their clock until after CLAMP.
      - ``test=power_400g`` (check ``clamp_valid_once``), ``test=power_awkward``

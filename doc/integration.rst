@@ -117,13 +117,16 @@ Ports and budgets
    * - ``pm_iso_req``, ``pm_iso_ack``
      - ``clk_pm``
      - 5 ns input and output delay
-   * - ``scan_*``, ``test_mode``
+   * - ``scan_in``, ``scan_out`` of chains 0 to 3 and 5 to 36
      - ``clk_dsp`` in shift (100 MHz)
+     - 2 ns input and output delay
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_pm``
      - 2 ns input and output delay
 
 Inputs are timed with a BUFx4 driver and outputs with an 8 fF load.
-``scan_en`` and ``test_mode`` are held by case analysis in the functional
-modes.
+``scan_en`` and ``test_mode`` are held constant by case analysis in every
+mode and have no budget.
 
 Resets
 ------
@@ -138,13 +141,16 @@ Power down and power up
 -----------------------
 
 The power controller asks for 400G mode by raising ``pm_iso_req``. The block
-takes lanes 4 to 7 out of the loop, closes their clamps, stops their clocks
+takes lanes 4 to 7 out of the loop and stops taking their bins, lets the taps
+of the bins that they took leave, closes their clamps, stops their clocks
 and holds them in reset, and then raises ``pm_iso_ack``. You may switch VDDS
 off only while ``pm_iso_ack`` is 1. To return to 800G, switch VDDS on first
 and then lower ``pm_iso_req``. ``pm_iso_ack`` falls as the bring-up starts,
 and lanes 4 to 7 stream again once they have been reset, have swept their
-taps and have received their configuration again (about 400 ``clk_dsp``
-cycles and 8 ``clk_pm`` cycles). A request raised during the bring-up returns
+taps and have received their configuration again. Lanes 4 to 7 raise
+``bin_ready`` within 400 ``clk_dsp`` cycles plus 8 ``clk_pm`` cycles after
+``pm_iso_req`` falls. ``pm_iso_req`` must not fall before ``pm_iso_ack`` has
+risen. A request raised during the bring-up returns
 the lanes to isolation.
 
 While lanes 4 to 7 are clamped, the chip sees ``bin_ready[7:4]``,

@@ -51,8 +51,12 @@ What each reset does alone:
   ``rst_n``, all eight lanes. The clamps close at once (asynchronous set of the
   clamp enables) and stay closed until the power sequence opens them again.
   Lanes 0 to 3 restart and sweep their taps. Lanes 4 to 7 return to ISOLATED
-  and are brought up again if ``up_ok`` is seen. The clk_pm side keeps
-  ``pm_iso_ack`` at its last value while the reset lasts.
+  and are brought up again if ``up_ok`` is seen. In the first 4 ``clk_pm``
+  cycles of the reset, ``pm_iso_ack`` can still take the value of the state
+  before it. It then keeps its value until the reset ends. ``bin_ready``,
+  ``tap_valid`` and ``tap_first`` of lanes 0 to 3 are 0 from the second
+  ``clk_dsp`` edge after ``rst_dsp_n`` falls. A bin accepted before then
+  gives no tap.
 * ``rst_pm_n`` resets the clk_pm side only. The encoded state sent to clk_dsp
   is "neither" during the reset, so the clk_dsp state machine holds its state.
   ``pm_iso_ack`` is 0 during the reset and follows the clk_dsp state again
@@ -175,9 +179,14 @@ registers:
    * - ``pm_*``
      - ``clk_pm``
      - 5 ns input and output delay
-   * - ``scan_*``, ``test_mode``
+   * - ``scan_in``, ``scan_out`` of chains 0 to 3 and 5 to 36
      - ``clk_dsp`` (shift, 10 ns)
      - 2 ns input and output delay
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_pm``
+     - 2 ns input and output delay
+
+``scan_en`` and ``test_mode`` are held constant and have no budget.
 
 Bin stream
 ~~~~~~~~~~
@@ -190,6 +199,10 @@ takes 128 cycles.
 
 ``bin_ready`` is 0 while the lane is in reset, for the 64 cycles of the tap
 initialization sweep after reset, and on the drain cycles described below.
+``bin_ready`` rises in the 66th cycle with ``rst_n`` at 1 (the 64-cycle sweep
+and two register stages). At the top, lanes 0 to 3 are ready three cycles
+later, counted from ``rst_dsp_n``, behind the reset synchronizer and the lane
+reset register.
 
 The lane counts accepted bins. A bin is numbered by that count:
 
@@ -211,7 +224,8 @@ Tap stream
 Each processed bin gives exactly one tap, with ``tap_valid`` = 1, in the cycle
 ``TAP_LATENCY`` cycles after the cycle in which the bin was accepted.
 ``TAP_LATENCY`` is 8 with ``GRAD_MULTS`` = 4 and 9 with ``GRAD_MULTS`` = 2,
-where the two multipliers take row x and then row y of the taps. The
+where the two multipliers take row x and then row y of the taps. The held
+bin's tap leaves ``TAP_LATENCY`` + 11 cycles after it was accepted. The
 tap is the bin's new working tap after its update. ``tap_first`` is 1 on the
 tap of bin 0. Taps leave in bin order. The tap initialization sweep gives no
 taps.
@@ -261,7 +275,9 @@ falls there is ignored.
 A committed packet takes effect in word order. Top registers change in the
 cycle after the commit. Lane registers are written into always-on shadow
 registers in the top in that cycle, and the sequencer then sends the writes to
-the lanes (see Commands below).
+the lanes (see Commands below). The sequencer delivers a committed packet's
+writes and its ``APPLY`` to every lane that is up within 32 cycles of its
+``ctl_eop``. Bits above a register's width are ignored.
 
 Power handshake
 ~~~~~~~~~~~~~~~
@@ -270,10 +286,17 @@ Power handshake
 (VDDS may be switched off), a falling one for 800G mode.
 
 1. 800G to 400G. The controller raises ``pm_iso_req``. Lanes 4 to 7 leave the
-   active set, the sequencer stops sending them commands, any summary beat of
-   theirs in flight is let through, then the clamps close, their clocks stop
-   and their resets are asserted. ``pm_iso_ack`` then rises. The controller
-   may switch VDDS off only while ``pm_iso_ack`` is 1.
+   active set, the sequencer stops sending them commands, and they take no
+   more bins: ``bin_ready`` of lanes 4 to 7 is 0 from the second cycle after
+   the power state leaves ACTIVE. The state then stays in DRAIN for at least
+   24 cycles and while any summary beat of theirs is in flight, so that the
+   tap of every bin that they took and those summary beats leave. Then the
+   clamps close, their clocks stop and their resets are asserted.
+   ``pm_iso_ack`` then rises. The controller may switch VDDS off only while
+   ``pm_iso_ack`` is 1. After its last tap, a lane of 4 to 7 shows
+   ``tap_valid`` and ``tap_first`` at 0 and ``tap_data`` at its last tap until
+   its clamps close, its clock stopping in between, and all three at 0 from
+   then on.
 2. 400G to 800G. The controller switches VDDS on and then lowers
    ``pm_iso_req``. ``pm_iso_ack`` falls as the bring-up starts. Lanes 4 to 7
    get their clocks with reset asserted for 16 cycles, sweep their taps for 64
@@ -285,11 +308,14 @@ Power handshake
    the clamps closed, and ``pm_iso_ack`` rises once that is reached.
 4. ``pm_iso_ack`` is 1 only while the clk_dsp side is ISOLATED and has seen the
    request. It never rises without a request, including at power-on and after
-   either reset. While ``clk_dsp`` is in reset it keeps its last value.
+   either reset. A reset of ``clk_dsp`` changes it only as Clocks and resets
+   describes.
 
-After ``pm_iso_req`` changes, ``pm_iso_ack`` follows within 400 cycles of
+``pm_iso_req`` must not fall before ``pm_iso_ack`` has risen. After
+``pm_iso_req`` changes, ``pm_iso_ack`` follows within 400 cycles of
 ``clk_dsp`` plus 8 cycles of ``clk_pm`` (bring-up: 16 + 64 + 40 cycles of
-replay, plus the synchronizers).
+replay, plus the synchronizers). Lanes 4 to 7 raise ``bin_ready`` within 400
+``clk_dsp`` cycles plus 8 ``clk_pm`` cycles after ``pm_iso_req`` falls.
 
 Lane ports
 ----------
@@ -379,7 +405,8 @@ command per cycle and never refuses one.
      - 0
      - 0
      - Arms the shadows. They are copied into the active registers at the
-       lane's next accepted bin 0 of a block marked ``bin_pstart``.
+       lane's next accepted bin 0 of a block marked ``bin_pstart``. That
+       bin 0 is processed with the new values.
    * - 3
      - ``MODEL``
      - beat, 0 to 3
@@ -390,7 +417,8 @@ command per cycle and never refuses one.
      - ``TAG``
      - tag in ``[1:0]``
      - 0
-     - Sets the tag that the lane latches at its next ``bin_pstart``.
+     - Sets the tag that the lane latches at its next ``bin_pstart``. The
+       tag is 0 after reset.
    * - 5 to 7
      - (reserved)
      - any
@@ -399,7 +427,9 @@ command per cycle and never refuses one.
 
 An ``APPLY`` that arrives while the shadows are already armed changes nothing.
 A ``CFG`` after an ``APPLY`` and before the next ``bin_pstart`` is taken with
-that apply. A ``MODEL`` beat 3 without beats 0 to 2 of the same model takes
+that apply. A ``CFG`` or ``APPLY`` that reaches the lane no later than the
+cycle after a ``bin_pstart`` bin 0 is accepted acts on that bin. A later one
+acts at the next ``bin_pstart``. A ``MODEL`` beat 3 without beats 0 to 2 of the same model takes
 whatever the shadow holds: the sequencer always sends the four beats in four
 consecutive cycles.
 
@@ -478,11 +508,15 @@ Top registers
    * - ``0x81``
      - ``POOL_TIMEOUT``
      - 7:0
-     - 96
+     - 80
      - Cycles from the first report of a period to the pool's sweep when not
-       every active lane has reported. 0 and values above 128 are taken as 128.
+       every active lane has reported. 0 and values above 80 are taken as 80,
+       so that a sweep on the timeout keeps the loop latency within 256
+       cycles.
 
-A write to any other address is ignored.
+A sweep uses the ``ALPHA_SHIFT`` in force at its decision. A new
+``POOL_TIMEOUT`` applies at once, also to the period under way. A write to
+any other address is ignored.
 
 Number formats
 --------------
@@ -559,31 +593,38 @@ Error monitor and last-good taps
 
 The error energy of a block is ``E = sum over its 64 bins of |e_x.re| + |e_x.im|
 + |e_y.re| + |e_y.im|`` (18 bits). A block passes when ``E <= ERR_LIMIT``.
-A partial block neither passes nor fails.
+A partial block neither passes nor fails. When a ``bin_pstart`` bin 0 that
+applies a new ``ERR_LIMIT`` is accepted within 2 cycles of the previous
+block's bin 63, that block is judged with either limit.
 
 The equalizer applies a tap to bins that arrive after it, so the errors of a
 block come from taps that left at least one block earlier. The lane therefore
 judges taps two blocks late:
 
-* A block is *clean* when it passes and none of its bins and none of the
-  previous block's bins were blended, restored or part of the sweep.
+* A block is *steady* when none of its bins and none of the previous block's
+  bins were blended, restored or part of the sweep, so that its errors come
+  from taps that the lane found itself. A block is *clean* when it is steady
+  and passes.
 * During the block after a clean block, each bin's tap as read (the taps
   after the clean block) is copied into the last-good taps. The copy is
   complete at the end of that block, and only then is last-good *valid*.
   A copy block that is cut short leaves last-good not valid.
-* A block that fails while last-good is valid makes the next block a restore
-  block. A restore block writes the last-good taps into the working taps and
-  sends them out. It does not copy.
+* A steady block that fails while last-good is valid makes the next block a
+  restore block. A restore block writes the last-good taps into the working
+  taps and sends them out. It does not copy. A block that is not steady never
+  makes a restore block, so a failing restore block and the failing block
+  after it call no further restore.
+* A copy block is steady. One that fails completes its copy, and the next
+  block is a restore block, which writes the taps just copied.
 * Last-good is not valid after reset until the first complete copy.
 
 A re-seed or a restore therefore needs two clean blocks of its own taps before
 its taps can become last-good, and a restore after a bad re-seed reloads the
 taps from before the re-seed.
 
-A restore block that meets a re-seed: the restore wins for every bin of that
-block. A blend in progress when the restore block starts is cancelled at its
-first bin. A blend that starts inside the restore block counts the restore
-block's remaining bins among its 64 and blends the rest after it.
+A restore block that meets a re-seed: every bin that the blend covers is
+blended, and the restore block's other bins are restored. A blend is never
+cancelled, so each of its 64 bins gets the seed.
 
 Pilot correlation
 ~~~~~~~~~~~~~~~~~
@@ -683,11 +724,16 @@ Pool and smoother
 The top keeps a period tag ``T`` (2 bits, 0 after reset). A summary counts as
 a report of lane ``l`` when lane ``l`` is in the active set and its
 ``sum_tag`` equals ``T``. Other summaries are dropped. A second report of one
-lane in one period replaces the first.
+lane in one period replaces the first. A summary that reaches the pool during
+a sweep (24 cycles from its decision on) is dropped. A lane of 4 to 7 joins
+with it all the same. A lane that leaves the active set loses its report of
+the period under way.
 
 The pool sweeps when every lane of the active set has reported, or when
-``POOL_TIMEOUT`` cycles have passed since the period's first report. At the
-sweep it captures the reporting set ``R`` and ``n = |R|``. With ``n`` = 0 the
+``POOL_TIMEOUT`` cycles have passed since the period's first report. A report
+that reaches the pool in the cycle in which the timeout expires may or may
+not be pooled. At the sweep it captures the reporting set ``R`` and
+``n = |R|``. With ``n`` = 0 the
 period is skipped. Otherwise, for each of the 8 real Jones values, with
 ``inv(n) = round(2^16 / n)``, ``sum_l`` the sum of the lane indices in ``R``,
 and ``q = 7n - 2 sum_l``:
@@ -711,7 +757,8 @@ smoothed values are ``Mc = round(Mx / 2^ALPHA_SHIFT)`` and
 position in the band.)
 
 After a sweep with ``n`` > 0, ``T`` advances by one, every lane that was
-active at the sweep receives its four ``MODEL`` beats, and then every lane
+active in the cycle in which ``R`` was captured receives its four ``MODEL``
+beats, and then every lane
 that is up (lanes 0 to 3, and lanes 4 to 7 from their replay on) receives
 ``TAG`` with the new ``T``. After a sweep with ``n`` = 0, only ``T`` advances
 and ``TAG`` is sent. A lane of 4 to 7 that is up but has not joined yet
@@ -753,7 +800,8 @@ The seed of bin ``k`` is ``w_seed(k) = sat_16(c + round(d (2k - 63) / 2^5))``
 per component, which is ``g (M^-1 + D (k - 31.5))`` in tap format.
 
 The computation takes ``RESEED_LATENCY`` = 96 cycles from beat 3. The blend
-then covers the next 64 processed bins, starting at whichever bin is next. A
+covers 64 processed bins, starting with the first bin accepted 95 or more
+cycles after the cycle in which beat 3 reaches the lane. A
 new model that is taken during a blend restarts the 64-bin blend with its own
 seed at the first bin after its own computation ends. A skipped re-seed
 leaves a blend in progress running.

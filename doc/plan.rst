@@ -80,11 +80,8 @@ later. The units exchange these signals:
    * - ``bin_restore``, ``bin_copy``
      - ctrl to grad
      - ``t + 5``
-     - The bin is in a restore block, or in a copy block.
-   * - ``blend_cancel``
-     - ctrl to reseed
-     - one cycle
-     - A restore block starts. The re-seed drops its remaining blend bins.
+     - The bin is restored (a bin of a restore block that the re-seed does
+       not blend), or is in a copy block.
    * - ``model_valid``, ``model_beat[1:0]``, ``model_data[63:0]``
      - ctrl to reseed
      - one cycle
@@ -267,17 +264,20 @@ transfers while the clamps are closed.
 The clamp enable is kept in eight copies (``equ_clamp_en``), one beside each
 group of gates: north of each switched lane (``bin_ready``, ``tap_*`` and
 ``bin_valid``) and south of it (``sum_*`` and ``scan_out``). The state machine
-of ``equ_pm_hs`` gives two registered flags, ACTIVE and DRAIN, and each copy
-reads the summary busy bits (link, pool and the lane's ``sum_valid``) itself.
-A south copy passes in the cycle after the state was ACTIVE, or DRAIN with a
-summary beat in flight: it opens in the second cycle of ACTIVE and closes in
-the cycle in which the state enters CLAMP. A north copy lies a die height
-from the busy bits and takes its inputs through one register, so it opens in
-the third cycle of ACTIVE and closes in the first cycle of ISOLATED. Neither
-lag changes a transfer: the opening lags while every bin and output of the
-lane is clamped, and the lanes keep their clock and leave reset only after
-CLAMP, so a bin that a north group passes in CLAMP still reaches the lane at
-its last clock edge.
+of ``equ_pm_hs`` gives two registered flags, ACTIVE and DRAIN. A south copy
+reads the summary busy bits (link, pool and the lane's ``sum_valid``) itself
+and passes in the cycle after the state was ACTIVE, or DRAIN with a summary
+beat in flight: it opens in the second cycle of ACTIVE and closes in the
+cycle in which the state enters CLAMP. A north copy lies a die height from
+the state machine and takes the flags through one register. It passes the
+taps in the cycle after that register saw ACTIVE or DRAIN, so it opens in the
+third cycle of ACTIVE and closes in the first cycle of ISOLATED. Its second
+output passes the bins (``bin_valid`` and ``bin_ready``) only while the
+register still sees ACTIVE, so no bin is taken from the second cycle of
+DRAIN on. DRAIN lasts at least 24 cycles, longer than the 2 cycles of the
+bins' lag plus the 20 cycles from a bin to its tap (a held bin), so every
+bin taken gives its tap before the taps close. The lanes keep their clock
+and leave reset only after CLAMP.
 
 Every copy is set asynchronously by a clk_dsp reset synchronizer of its own
 (``u_rst_clamp``), so the clamps are closed from power-on and through every
@@ -322,9 +322,10 @@ Handshake sequence
      - streaming, join at their first summary
      - drain on ``down_req``
    * - DRAIN
-     - open
-     - out of the active set, no commands
-     - close once no summary beat is in flight
+     - open, bins closed from its second cycle
+     - out of the active set, no commands, no bins; taps of the bins taken
+       leave
+     - close after 24 cycles, once no summary beat is in flight
    * - CLAMP
      - closed
      - clock stops, then reset
@@ -456,7 +457,7 @@ that no M6 or M7 pad is wider than 640 nm.
 
 Each lane clock pin is driven by its lane's clock gate, an ICGx5 placed
 right under the pin. The lane's timing views are written for a clock edge of
-75 ps at SS, 55 ps at TT and 45 ps at FF at that pin, and their clock tree
+70 ps at SS, 47 ps at TT and 35 ps at FF at that pin, and their clock tree
 arcs hold only for that edge, so the slew at every lane clock pin must stay
 at or below the value of its corner. The first routed tops drove the pins
 from ICGx1 cells with 270 to 615 ps of slew at SS, which left flat timing
