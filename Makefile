@@ -63,7 +63,7 @@ timed = start=$$(date +%s); status=0; { $(2); } || status=$$?; \
 # the checks on the sign-off's results (flat timing, clock slew, IR) follow
 # them. SIGNOFF_FLAGS passes flags such as --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
-POST_NETLIST := scan-sim reset-x x400g vt-util
+POST_NETLIST := scan-sim reset-x x400g vt-util upf-check
 POST_SIGNOFF := flat-timing clock-slew ir-total-reseed ir-maps
 
 signoff:
@@ -102,7 +102,8 @@ TOP_FINAL_V := $(TOP_FINAL)/equ_top.v
 # lane n's chains are top chains 5 + 4 n to 8 + 4 n
 LANE_CHAIN_SPECS := $(foreach n,0 1 2 3 4 5 6 7,$(LANE_CHAINS)@u_lane$(n)+$(shell echo $$((5 + 4 * $(n)))))
 
-.PHONY: post scan-chains scan-sim reset-x x400g x400g-case flat-timing vt-util ir-total ir-total-reseed ir-total-cases ir-maps clock-slew
+.PHONY: post scan-chains scan-sim reset-x x400g x400g-case flat-timing vt-util ir-total ir-total-reseed ir-total-cases ir-maps clock-slew \
+        upf-check upf-check-cases
 
 post: $(POST_NETLIST) $(POST_SIGNOFF)
 
@@ -128,6 +129,24 @@ x400g-case: lane-final top-final
 	status=0; X400G_CASE=tests/cases/x400g_clamp_bypass.sed \
 	  scripts/x400g_sim.sh $(POST)/x400g_case $(TOP_FINAL_V) $(LANE_FINAL_V) || status=$$?; \
 	test $$status -eq 1 && grep -q "unknown in always-on register top u_link5/pool_sum_valid" $(POST)/x400g_case/sim.log
+
+# UPF names against the final top netlist, and its bad inputs, each of which
+# must fail: a control that is not in the netlist, and the north and south
+# controls swapped
+upf-check: top-final
+	$(call timed,upf-check,python3 scripts/check_upf.py upf/equ_top.upf $(TOP_FINAL_V) $(POST)/upf_check.txt)
+
+UPF_CASES := upf_missing_control upf_swapped_controls
+
+upf-check-cases: top-final
+	mkdir -p $(POST)/upf_cases
+	for case in $(UPF_CASES); do \
+	  sed -f tests/cases/$$case.sed upf/equ_top.upf > $(POST)/upf_cases/$$case.upf; \
+	  if cmp -s upf/equ_top.upf $(POST)/upf_cases/$$case.upf; then echo "case $$case: changed nothing"; exit 1; fi; \
+	  status=0; python3 scripts/check_upf.py $(POST)/upf_cases/$$case.upf $(TOP_FINAL_V) > $(POST)/upf_cases/$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "case $$case: exit $$status, not 1"; exit 1; fi; \
+	  echo "case $$case: fails as it must ($$(grep -m1 '^FAIL' $(POST)/upf_cases/$$case.log))"; \
+	done
 
 # every mode and corner, on the netlists and parasitics of the sign-off runs,
 # or with FLAT_FROM=flow on the flow's final netlists and extraction

@@ -41,28 +41,38 @@ create_pst equ_modes -supplies {VDD VDDS VSS}
 add_pst_state MODE_800G -pst equ_modes -state {ON ON GND}
 add_pst_state MODE_400G -pst equ_modes -state {ON OFF GND}
 
-# List the existing clamp gates
+# Isolate the switched outputs with the RTL's clamp gates
 #
-# Bits 204 to 1 of each equ_clamp take the lane's 204 outputs. Bit 0 gates
-# bin_valid on its way into the lane, which is functional and not isolation.
-set clamp_cells {}
-foreach lane {4 5 6 7} {
-  for {set bit 1} {$bit <= 204} {incr bit} {
-    lappend clamp_cells [list "u_clamp$lane/g_bit\[$bit\].u_and" Y]
+# Each equ_clamp gate is an AND2 that holds its lane output at 0 while its
+# enable is low, so nothing is inserted. Bit 0 of each clamp gates bin_valid
+# on its way into the lane and is no isolation. The gates of sum_* and
+# scan_out (bits 1 to 73) sit in always-on rows under the lane and take the
+# south copy of the clamp enable. The gates of tap_* (bits 74 to 203) and
+# bin_ready (bit 204) sit in the north channel above the lane and take the
+# north copy, the taps its pass output and bin_ready its bin output, which
+# also closes while the lane drains. The controls are the copies' outputs as
+# the final netlist names them.
+proc clamp_gates {lane first last} {
+  set gates {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend gates [list "u_clamp$lane/g_bit\[$bit\].u_and" Y]
   }
+  return $gates
 }
 
-# Isolate the switched outputs with those gates
-#
-# The AND gates come from the RTL and are placed in always-on rows under the
-# lanes, so nothing is inserted. clamp_pass is the inverted output of the
-# clamp enable flop in u_pm_hs, and the gates hold 0 while it is low.
-set_isolation iso_switched_out -domain PD_SWITCHED \
-  -applies_to outputs \
-  -clamp_value 0 \
-  -isolation_power_net VDD \
-  -isolation_ground_net VSS \
-  -isolation_signal clamp_pass \
-  -isolation_sense low \
-  -location parent \
-  -instance $clamp_cells
+foreach lane {4 5 6 7} {
+  foreach {group control first last} [list \
+      south "clamp_pass_south\[$lane\]" 1 73 \
+      north "clamp_pass_north\[$lane\]" 74 203 \
+      north_ready "clamp_intake_north\[$lane\]" 204 204] {
+    set_isolation iso_lane${lane}_$group -domain PD_SWITCHED \
+      -applies_to outputs \
+      -clamp_value 0 \
+      -isolation_power_net VDD \
+      -isolation_ground_net VSS \
+      -isolation_signal $control \
+      -isolation_sense low \
+      -location parent \
+      -instance [clamp_gates $lane $first $last]
+  }
+}
