@@ -294,9 +294,10 @@ Power handshake
    clamps close, their clocks stop and their resets are asserted.
    ``pm_iso_ack`` then rises. The controller may switch VDDS off only while
    ``pm_iso_ack`` is 1. After its last tap, a lane of 4 to 7 shows
-   ``tap_valid`` and ``tap_first`` at 0 and ``tap_data`` at its last tap until
-   its clamps close, its clock stopping in between, and all three at 0 from
-   then on.
+   ``tap_valid`` and ``tap_first`` at 0 until its clamps close. ``tap_data``
+   carries no tap then: it follows the lane's idle tap pipeline and holds
+   still once the lane's clock stops, one cycle before the clamps close. All
+   three are 0 once the clamps are closed.
 2. 400G to 800G. The controller switches VDDS on and then lowers
    ``pm_iso_req``. ``pm_iso_ack`` falls as the bring-up starts. Lanes 4 to 7
    get their clocks with reset asserted for 16 cycles, sweep their taps for 64
@@ -572,10 +573,10 @@ and ``j`` the column):
 
 The bin's new tap is then chosen in this order:
 
-1. In a restore block: the last-good tap of bin ``k``.
-2. In a bin that a re-seed blends: ``sat_16(w_lms + round((w_seed - w_lms) / 2^BETA_SHIFT))``,
+1. In a bin that a re-seed blends: ``sat_16(w_lms + round((w_seed - w_lms) / 2^BETA_SHIFT))``,
    with the difference taken in 17 bits, and ``w_lms + (w_seed - w_lms)`` when
    ``BETA_SHIFT`` is 0.
+2. In a restore block: the last-good tap of bin ``k``.
 3. Otherwise ``w_lms``.
 
 The new tap is written back to the working taps and leaves on ``tap_data``.
