@@ -280,6 +280,10 @@ proc lanes_arrival {insertion} {
 }
 
 # The root's delay buffers, from the register tree's root back to the port
+#
+# The builder's wire repeaters (wire*) can stand between them and the root,
+# so the walk passes over those and returns the delay buffers alone, the
+# one nearest the root first.
 proc root_delay_buffers {} {
   global block
   set buffers {}
@@ -294,10 +298,14 @@ proc root_delay_buffers {} {
         set driver [$pin getInst]
       }
     }
-    if {$driver eq "" || ![string match delaybuf_*_clk_dsp [$driver getName]]} {
+    if {$driver eq ""} {
       return $buffers
     }
-    lappend buffers $driver
+    if {[string match delaybuf_*_clk_dsp [$driver getName]]} {
+      lappend buffers $driver
+    } elseif {![string match wire* [$driver getName]]} {
+      return $buffers
+    }
     set inst $driver
   }
 }
@@ -315,15 +323,23 @@ while {[clock_pins_mean $west_clock_pins slow] > $lanes_slow + 12.0} {
   if {[llength $delay_buffers] == 0} {
     break
   }
-  # take off the delay buffer next to the register tree's root
+  # take off the delay buffer next to the register tree's root, its loads
+  # moved to its input net
   set buffer [lindex $delay_buffers 0]
   set input_net [[$buffer findITerm A] getNet]
   set output_net [[$buffer findITerm Y] getNet]
-  set root_pin [[$block findInst clkbuf_regs_0_clk_dsp] findITerm A]
-  $root_pin disconnect
+  set loads {}
+  foreach pin [$output_net getITerms] {
+    if {[$pin getInst] ne $buffer} {
+      lappend loads $pin
+    }
+  }
   odb::dbInst_destroy $buffer
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $input_net
+  }
   odb::dbNet_destroy $output_net
-  $root_pin connect $input_net
   incr removed
   estimate_parasitics -placement
 }

@@ -16,6 +16,31 @@ puts "place: synchronizers kept plain: $synchronizers"
 swap_scan_flops $synchronizers
 global_connect
 
+# Keep the north copies' input register lines with the south gates
+#
+# The line registers take the power handshake's flags in the south and feed
+# the north copy a die height away, so they go into the region of their
+# lane's south clamp gates, where the wire falls in their own cycle. Left
+# free, the placer put them beside the north copies, where they drew both
+# register trees up the die. The swap above made them new instances, so
+# they join the group only now.
+foreach lane {4 5 6 7} {
+  set group [$block findGroup clamp${lane}_south]
+  set line_registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp "^u_clamp_en${lane}_north/" [$inst getName]] && [$master isSequential] &&
+        ![string match DFFASRHQN* [$master getName]]} {
+      $group addInst $inst
+      incr line_registers
+    }
+  }
+  puts "place: u_clamp_en${lane}_north, $line_registers line registers with the south clamp gates"
+  if {$line_registers != 2} {
+    error "place: u_clamp_en${lane}_north has $line_registers line registers, not 2"
+  }
+}
+
 # Read the 800G constraints
 read_checked_sdc $::env(REPO_ROOT)/sdc/equ_top_func800.sdc
 source $platform/setRC.tcl
