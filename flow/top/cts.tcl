@@ -23,21 +23,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # North clamp-enable copies
 #
-# The four north copies' clamp flops sit in the north channel, 280 um from
-# every other clk_dsp register, which lies in the strip or the channels'
-# feet. On the tree they drew its H-tree over the whole die, up and down the
-# lane 3/4 channel, and arrived 190 ps after the registers' mean in the first
-# routed top (port skew). They come off the tree here and get a branch of
-# their own once it is built (below).
+# The four north copies' clamp flops and their input line registers (12
+# flops) sit in the north channel, 280 um from every other clk_dsp register,
+# which lies in the strip or the channels' feet. On the tree they drew its
+# H-tree over the whole die, up and down the lane 3/4 channel, and arrived
+# 190 ps after the registers' mean in the first routed top (port skew). They
+# come off the tree here and get a branch of their own once it is built
+# (below).
 source $::env(REPO_ROOT)/flow/common/floorplan.tcl
 set north_flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clamp_en[4-7]_north/} [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+  if {[regexp {^u_clamp_en[4-7]_north/} [$inst getName]] && [[$inst getMaster] isSequential]} {
     lappend north_flops $inst
   }
 }
-if {[llength $north_flops] != 4} {
-  error "cts: [llength $north_flops] north clamp flops, not 4"
+if {[llength $north_flops] != 12} {
+  error "cts: [llength $north_flops] north copies' flops, not 12"
 }
 set north_net [odb::dbNet_create $block clk_dsp_north]
 foreach inst $north_flops {

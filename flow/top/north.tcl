@@ -2,15 +2,15 @@
 
 source $::env(REPO_ROOT)/flow/common/floorplan.tcl
 
-# Find the four copies' clamp flops
+# Find the four copies' flops, clamp flops and line registers
 set north_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_clamp_en[4-7]_north/} [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+  if {[regexp {^u_clamp_en[4-7]_north/} [$inst getName]] && [[$inst getMaster] isSequential]} {
     lappend north_flops $inst
   }
 }
-if {[llength $north_flops] != 4} {
-  error "north: [llength $north_flops] north clamp flops, not 4"
+if {[llength $north_flops] != 12} {
+  error "north: [llength $north_flops] north copies' flops, not 12"
 }
 
 # The middle of the copies' clock arrivals, in ps: halfway between the

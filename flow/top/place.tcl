@@ -16,16 +16,16 @@ puts "place: synchronizers kept plain: $synchronizers"
 swap_scan_flops $synchronizers
 global_connect
 
-# Keep the north copies' input register lines with the south gates
+# Keep the north copies' input register lines with the north gates
 #
-# The line registers take the power handshake's flags in the south and feed
-# the north copy a die height away, so they go into the region of their
-# lane's south clamp gates, where the wire falls in their own cycle. Left
-# free, the placer put them beside the north copies, where they drew both
-# register trees up the die. The swap above made them new instances, so
-# they join the group only now.
+# The line registers take the power handshake's flags a die height away and
+# feed the north copy and, through its bin gate, bin_ready, which has only
+# the port's budget left. They go into the region of their lane's north
+# clamp gates, and the tree stage puts them on the north copies' branch, so
+# that they draw no register tree up the die. The swap above made them new
+# instances, so they join the group only now.
 foreach lane {4 5 6 7} {
-  set group [$block findGroup clamp${lane}_south]
+  set group [$block findGroup clamp${lane}_north]
   set line_registers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -35,7 +35,7 @@ foreach lane {4 5 6 7} {
       incr line_registers
     }
   }
-  puts "place: u_clamp_en${lane}_north, $line_registers line registers with the south clamp gates"
+  puts "place: u_clamp_en${lane}_north, $line_registers line registers with the north clamp gates"
   if {$line_registers != 2} {
     error "place: u_clamp_en${lane}_north has $line_registers line registers, not 2"
   }
