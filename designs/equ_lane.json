@@ -51,15 +51,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=power_400g +seed=2",
+      "+test=power_400g,isolate_streaming +seed=2",
       "+test=resets +seed=3",
       "+test=random_start +seed=4 +verilator+rand+reset+2",
       "+test=pm_handshake +seed=5",
-      "+test=power_awkward +seed=6",
+      "+test=power_awkward,late_join +seed=6",
       "+test=ctl_packets +seed=7",
-      "+test=stream_errors +seed=8",
+      "+test=stream_errors,loop_timeout +seed=8",
       "+test=channel +seed=9",
-      "+test=restore +seed=10",
+      "+test=restore,restore_lockout +seed=10",
       "+test=reseed_edges +seed=11",
       "+test=bringup_config +seed=12"
     ],

@@ -158,6 +158,22 @@ package equ_model_pkg;
     return int'(sum);
   endfunction
 
+  // Judge one complete block. It is steady when neither it nor the previous
+  // block had a blended, restored or swept bin. A steady block that passes
+  // makes the next block a copy, and one that fails while last-good is valid
+  // makes it a restore. A copy block validates last-good at its end, before
+  // its own judgement.
+  function automatic void judge_block(input bit pass, input bit disturbed, input bit previous_disturbed,
+                                      input bit copy_block, inout bit good_valid, output bit next_copy,
+                                      output bit next_restore);
+    bit steady;
+    steady = !disturbed && !previous_disturbed;
+    if (copy_block)
+      good_valid = 1;
+    next_copy = pass && steady;
+    next_restore = !pass && steady && good_valid;
+  endfunction
+
   // Pilot correlation
 
   function automatic logic [15:0] lfsr_step(logic [15:0] s);
@@ -315,6 +331,11 @@ package equ_model_pkg;
   endfunction
 
   // Pool and smoother
+
+  // POOL_TIMEOUT in cycles: 0 and values above 80 are taken as 80
+  function automatic int unsigned pool_timeout(int unsigned value);
+    return (value == 0 || value > 80) ? 80 : value;
+  endfunction
 
   class equ_pool_model;
     bit loaded;

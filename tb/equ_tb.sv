@@ -97,6 +97,7 @@ module equ_tb;
   typedef struct packed {
     bit          drop;
     bit          held;
+    int          block;
     int          bin;
     logic [39:0] x;
     logic [39:0] e;
@@ -140,6 +141,7 @@ module equ_tb;
   localparam int EDIT_STRAY = 2;
   localparam int EDIT_MISSING = 3;
   localparam int EDIT_GAP = 4;
+  localparam int EDIT_NO_PILOT = 5;
 
   localparam int MODE_ISOLATED = 0;
   localparam int MODE_JOINING = 1;
@@ -160,7 +162,13 @@ module equ_tb;
   localparam int BLEND_WINDOW = 400;
   localparam int APPLY_MARGIN = 100;
   localparam int HELD_TAP_SLACK = DRAIN_CYCLES + 2;
-  localparam int RESTORE_MARGIN = 10;
+
+  // POOL_TIMEOUT after reset
+  localparam int POOL_TIMEOUT_RESET = 80;
+
+  // From a period's last pilot bin at the earliest active lane to the first
+  // re-seeded tap of every active lane
+  localparam int LOOP_LIMIT = 256;
 
   // Lanes 4 to 7 stand idle this long after an isolation request before
   // their bin_ready shows nothing but the north clamps.
@@ -239,7 +247,7 @@ module equ_tb;
   bit     armed [8];
   longint armed_at [8];
   int     alpha_reg = RST_ALPHA_SHIFT;
-  int     timeout_reg = RST_POOL_TIMEOUT;
+  int     timeout_reg = POOL_TIMEOUT_RESET;
   longint ctl_open_at = 0;
   int     commits = 0;
 
@@ -259,6 +267,8 @@ module equ_tb;
   longint  drain_from [8];
   longint  drain_to [8];
   longint  accepted_bins [8];
+  int      blocks_begun [8];
+  int      bins_after_request [8];
   longint  discarded_bins [8];
   longint  last_accept [8];
 
@@ -291,8 +301,8 @@ module equ_tb;
   int           blk_energy [8];
   bit           blk_dirty [8];
   bit           prev_dirty [8];
-  bit           prev_clean [8];
-  bit           prev_failed [8];
+  bit           next_copy [8];
+  bit           next_restore [8];
   bit           blk_copy [8];
   bit           blk_restore [8];
   bit           good_valid [8];
@@ -300,7 +310,8 @@ module equ_tb;
   int           restore_checked [8];
   int           cut_copies [8];
   int           cut_restores [8];
-  int           blends_cancelled [8];
+  int           blended_restores [8];
+  bit           blk_blended [8];
   bit           restore_vs_seed [8];
   int           lane_errors [8];
   int           lms_errors [8];
@@ -319,13 +330,10 @@ module equ_tb;
   int           bl_pick [8];
   logic [3:0]   bl_alive [8];
   longint       bl_deadline [8];
-  bit           bl_cancelled [8];
   int           bl_record [8];
   longint       bl_first_tap [8];
   int           blends_seen [8];
   logic [127:0] last_centre [8];
-  bit           bl_partial [8];
-  longint       bl_earliest [8];
 
   // Pool reference
   int          tag_now = 0;
@@ -379,6 +387,25 @@ module equ_tb;
   int     wake_edges = 0;
   longint wake_from = -1;
 
+  // Closed loop: the equalizer's error follows the last tap of each bin
+  bit           loop_on = 0;
+  int           loop_seed_block = 0;
+  int           loop_forced_block = -1;
+  logic [127:0] loop_swept;
+  logic [127:0] loop_seed;
+  int           seed_taps [8][32];
+
+  // Tap ports of lanes 4 to 7 through an isolation
+  bit     hold_check_on = 0;
+  int     hold_faults = 0;
+  bit     iso_watch [8];
+  bit     iso_clamped [8];
+  bit     iso_data_flagged [8];
+  longint late_at [8];
+  string  late_text [8];
+  int     iso_windows = 0;
+  longint iso_clamped_cycles = 0;
+
   // Channel
   real ch_h0 [8];
   real ch_tilt [8];
@@ -399,6 +426,7 @@ module equ_tb;
     cfg_active[l] = CFG_RESET;
     armed[l] = 0;
     in_count[l] = 0;
+    blocks_begun[l] = 0;
     blk_pilot[l] = 0;
     drain_from[l] = -1000;
     drain_to[l] = -1000;
@@ -407,8 +435,8 @@ module equ_tb;
     blk_energy[l] = 0;
     blk_dirty[l] = 0;
     prev_dirty[l] = 1;
-    prev_clean[l] = 0;
-    prev_failed[l] = 0;
+    next_copy[l] = 0;
+    next_restore[l] = 0;
     blk_copy[l] = 0;
     blk_restore[l] = 0;
     good_valid[l] = 0;
@@ -416,7 +444,6 @@ module equ_tb;
     bl_state[l] = BLEND_NONE;
     bl_ncand[l] = 0;
     bl_amb[l] = 0;
-    bl_partial[l] = 0;
     tag_next[l] = 4'b0001;
     expect_q[l].delete();
   endfunction
@@ -432,7 +459,7 @@ module equ_tb;
     hist_count = 0;
     last_sweep = -1000;
     alpha_reg = RST_ALPHA_SHIFT;
-    timeout_reg = RST_POOL_TIMEOUT;
+    timeout_reg = POOL_TIMEOUT_RESET;
     top_shadow = CFG_RESET;
   endfunction
 
@@ -577,6 +604,10 @@ module equ_tb;
   function automatic void accept(int l, stim_t s, longint at);
     expect_t t;
     accepted_bins[l]++;
+    if (s.first)
+      blocks_begun[l]++;
+    if (l >= 4 && pm_iso_req && at > leave_at[l])
+      bins_after_request[l]++;
     if (accepted_bins[l] == rate_mark[l] + 1)
       rate_first[l] = at;
     last_accept[l] = at;
@@ -584,6 +615,7 @@ module equ_tb;
     t.x = s.x;
     t.e = s.e;
     t.accepted = at;
+    t.block = blocks_begun[l];
 
     if (s.first) begin
       // early bin_first ends the block as partial and holds the bin
@@ -630,25 +662,23 @@ module equ_tb;
     fail($sformatf("lane %0d bin %0d %s: expected %s got %s", l, k, what, tap_text(expected), tap_text(got)));
   endfunction
 
-  function automatic void begin_block(int l, longint accepted);
-    blk_copy[l] = prev_clean[l];
-    blk_restore[l] = prev_failed[l] && good_valid[l];
+  function automatic void begin_block(int l);
+    blk_copy[l] = next_copy[l];
+    blk_restore[l] = next_restore[l];
     blk_energy[l] = 0;
     blk_dirty[l] = 0;
-
-    // A restore block cancels the blend in progress. A re-seed that cannot have
-    // finished before the block starts goes on, and since the restore wins in the
-    // block, fewer than 64 of its blended bins may show after it.
-    if (blk_restore[l]) begin
+    blk_blended[l] = 0;
+    if (blk_restore[l])
       restore_blocks[l]++;
-      if (bl_state[l] == BLEND_RUN) begin
-        bl_state[l] = BLEND_NONE;
-        blends_cancelled[l]++;
-      end else if (bl_state[l] == BLEND_WAIT && accepted + RESTORE_MARGIN < bl_earliest[l]) begin
-        bl_partial[l] = 1;
-        $display("cycle %0d: lane %0d restore block starts before its re-seed can end", cyc, l);
-      end else if (bl_state[l] == BLEND_WAIT)
-        bl_cancelled[l] = 1;
+  endfunction
+
+  // one restored bin of a restore block
+  function automatic void restored_bin(int l, int k, logic [127:0] tap);
+    blk_dirty[l] = 1;
+    if (restore_vs_seed[l] && before_seed_ok[l]) begin
+      if (tap !== before_seed[l][k])
+        tap_mismatch(l, k, before_seed[l][k], tap, "restore against the taps before the re-seed");
+      restore_checked[l]++;
     end
   endfunction
 
@@ -660,8 +690,8 @@ module equ_tb;
     if (blk_restore[l])
       cut_restores[l]++;
     prev_dirty[l] = blk_dirty[l];
-    prev_clean[l] = 0;
-    prev_failed[l] = 0;
+    next_copy[l] = 0;
+    next_restore[l] = 0;
     blk_copy[l] = 0;
     blk_restore[l] = 0;
   endfunction
@@ -669,10 +699,9 @@ module equ_tb;
   function automatic void finish_block(int l, cfg_t cfg);
     bit pass;
     pass = blk_energy[l] <= int'(cfg.err_limit);
-    if (blk_copy[l])
-      good_valid[l] = 1;
-    prev_clean[l] = pass && !blk_dirty[l] && !prev_dirty[l];
-    prev_failed[l] = !pass;
+    if (blk_restore[l] && blk_blended[l])
+      blended_restores[l]++;
+    judge_block(pass, blk_dirty[l], prev_dirty[l], blk_copy[l], good_valid[l], next_copy[l], next_restore[l]);
     prev_dirty[l] = blk_dirty[l];
     for (int k = 0; k < block_bins; k++)
       snap[l][k] = work[l][k];
@@ -751,6 +780,7 @@ module equ_tb;
     expect_t t;
     logic [127:0] w;
     logic [127:0] w_lms;
+    logic [127:0] base;
     logic [127:0] expected;
     logic [127:0] blended [4];
     bit fits [4];
@@ -785,7 +815,7 @@ module equ_tb;
       fail($sformatf("lane %0d bin %0d: tap has unknown bits %s", l, k, tap_text(tap)));
 
     if (k == 0)
-      begin_block(l, t.accepted);
+      begin_block(l);
     w = work[l][k];
     w_lms = lms_tap(w, t.x, t.e, int'(t.cfg.mu));
 
@@ -793,17 +823,11 @@ module equ_tb;
     if (blk_copy[l])
       good[l][k] = w;
 
-    if (blk_restore[l]) begin
-      expected = good[l][k];
-      blk_dirty[l] = 1;
-      if (tap !== expected)
-        tap_mismatch(l, k, expected, tap, "restore");
-      if (restore_vs_seed[l] && before_seed_ok[l]) begin
-        if (tap !== before_seed[l][k])
-          tap_mismatch(l, k, before_seed[l][k], tap, "restore against the taps before the re-seed");
-        restore_checked[l]++;
-      end
-    end else if (bl_state[l] == BLEND_RUN) begin
+    // A bin that the blend covers keeps its blend in a restore block, and the
+    // block's other bins are restored, so base is the tap of a bin outside
+    // the blend.
+    base = blk_restore[l] ? good[l][k] : w_lms;
+    if (bl_state[l] == BLEND_RUN) begin
       // candidates stay alive while their blends fit
       any_match = 0;
       for (int j = 0; j < bl_ncand[l]; j++) begin
@@ -817,12 +841,16 @@ module equ_tb;
       expected = blend_tap(w_lms, seed_tap(bl_c[l][bl_pick[l]], bl_d[l][bl_pick[l]], k), int'(t.cfg.beta));
       if (any_match) begin
         blk_dirty[l] = 1;
+        blk_blended[l] = 1;
         bl_count[l]++;
         for (int j = 0; j < bl_ncand[l]; j++)
           bl_alive[l][j] = fits[j];
         narrow_blend(l);
-      end else if (tap === w_lms && (bl_count[l] >= 64 - bl_amb[l] || bl_partial[l])) begin
+      end else if (tap === base && bl_count[l] >= 64 - bl_amb[l]) begin
+        // the blend began in bins whose blend equals their update
         bl_count[l] = 64;
+        if (blk_restore[l])
+          restored_bin(l, k, tap);
       end else begin
         tap_mismatch(l, k, expected, tap, $sformatf("blend bin %0d", bl_count[l]));
         bl_count[l]++;
@@ -839,7 +867,7 @@ module equ_tb;
           any_match |= fits[j];
         end
       end
-      if (any_match && tap !== w_lms) begin
+      if (any_match && tap !== base) begin
         // first blended bin: keep only the candidates that fit
         for (int j = 0; j < bl_ncand[l]; j++)
           bl_alive[l][j] = fits[j];
@@ -848,10 +876,13 @@ module equ_tb;
         bl_state[l] = BLEND_RUN;
         bl_count[l] = 1;
         blk_dirty[l] = 1;
-        if (cyc > bl_deadline[l] && !bl_cancelled[l])
+        blk_blended[l] = 1;
+        if (cyc > bl_deadline[l])
           fail($sformatf("lane %0d: blend started %0d cycles after the last pilot bin, window %0d",
                          l, cyc - (bl_deadline[l] - BLEND_WINDOW), BLEND_WINDOW));
-      end else if (tap === w_lms) begin
+      end else if (tap === base) begin
+        if (blk_restore[l])
+          restored_bin(l, k, tap);
         if (any_match)
           bl_amb[l]++;
         else
@@ -866,17 +897,23 @@ module equ_tb;
           end
           if (skip_ok)
             narrow_blend(l);
-          if (!skip_ok && !bl_cancelled[l] && bl_amb[l] == 0)
+          if (!skip_ok && bl_amb[l] == 0)
             fail($sformatf("lane %0d: no blended tap within %0d cycles of the last pilot bin", l, BLEND_WINDOW));
           bl_state[l] = BLEND_NONE;
         end
       end else begin
-        what = "LMS update (blend pending)";
+        what = blk_restore[l] ? "restore (blend pending)" : "LMS update (blend pending)";
         for (int j = 0; j < bl_ncand[l]; j++)
           if (!bl_skip[l][j])
             what = $sformatf("%s, or blend %s", what, tap_text(blended[j]));
-        tap_mismatch(l, k, w_lms, tap, what);
+        tap_mismatch(l, k, base, tap, what);
+        if (blk_restore[l])
+          blk_dirty[l] = 1;
       end
+    end else if (blk_restore[l]) begin
+      if (tap !== base)
+        tap_mismatch(l, k, base, tap, "restore");
+      restored_bin(l, k, tap);
     end else begin
       if (tap !== w_lms) begin
         // name the likely cause: taps kept across the lane reset
@@ -895,16 +932,100 @@ module equ_tb;
       end
     end
 
+    if (loop_on && tap === loop_seed && t.block < 32)
+      seed_taps[l][t.block]++;
     work[l][k] = $isunknown(tap) ? w_lms : tap;
     blk_energy[l] += int'(error_term(t.e));
     if (k == 63)
       finish_block(l, t.cfg);
   endfunction
 
+  // Lanes 4 to 7 through an isolation. The clamps close at a cycle that the
+  // ports do not show, but before pm_iso_ack rises, so tap_data is held to 0
+  // from the first sample of pm_iso_ack at 1. A stray tap_valid or tap_first
+  // is judged only when the clamps open, because an owed tap after it would
+  // make it fall before the last tap.
+  function automatic void watch_isolation(int l, bit ready);
+    logic [127:0] data;
+    data = tap_data[128 * l +: 128];
+    if (!rst_dsp_n) begin
+      iso_watch[l] = 0;
+      return;
+    end
+
+    // open the window at the request
+    if (!iso_watch[l]) begin
+      if (!pm_iso_req)
+        return;
+      iso_watch[l] = 1;
+      iso_clamped[l] = 0;
+      iso_data_flagged[l] = 0;
+      late_at[l] = -1;
+    end
+
+    // close it when the bring-up opens the clamps
+    if (!pm_iso_req && ready) begin
+      iso_watch[l] = 0;
+      iso_windows++;
+      if (late_at[l] >= 0) begin
+        hold_faults++;
+        fail($sformatf("lane %0d: %s at cycle %0d, after its last tap", l, late_text[l], late_at[l]));
+      end
+      return;
+    end
+
+    // note the first stray since the last owed tap
+    if (tap_valid[l] && taps_due(l)) begin
+      late_at[l] = -1;
+    end else if ((tap_valid[l] || tap_first[l]) && late_at[l] < 0) begin
+      late_at[l] = cyc;
+      late_text[l] = $sformatf("tap_valid %0b tap_first %0b", tap_valid[l], tap_first[l]);
+    end
+
+    // hold tap_data to 0 once the clamps are known closed
+    if (pm_iso_req && pm_iso_ack === 1'b1)
+      iso_clamped[l] = 1;
+    if (iso_clamped[l])
+      iso_clamped_cycles++;
+    if (iso_clamped[l] && data != 0 && !iso_data_flagged[l]) begin
+      iso_data_flagged[l] = 1;
+      hold_faults++;
+      fail($sformatf("lane %0d: tap_data %s with the clamps closed", l, tap_text(data)));
+    end
+  endfunction
+
+  // a lane still owes the tap of a bin it took
+  function automatic bit taps_due(int l);
+    foreach (expect_q[l][i])
+      if (!expect_q[l][i].drop)
+        return 1;
+    return 0;
+  endfunction
+
+  // Error of one bin in the closed loop: +-1 per component while the bin's
+  // last tap lies within 300 LSB of the tap that the channel needs, +-200
+  // otherwise and in the forced block
+  function automatic logic [39:0] loop_error(int l, int k, int block);
+    logic [127:0] need;
+    logic [39:0] e;
+    longint distance;
+    int amplitude;
+    need = block >= loop_seed_block ? loop_seed : loop_swept;
+    amplitude = block == loop_forced_block ? 200 : 1;
+    for (int v = 0; v < 8; v++) begin
+      distance = magnitude(tap_part(work[l][k], v) - tap_part(need, v));
+      if (distance > 300)
+        amplitude = 200;
+    end
+    for (int i = 0; i < 4; i++)
+      e[39 - 10 * i -: 10] = 10'(rnd(0, 1) ? amplitude : -amplitude);
+    return e;
+  endfunction
+
   // Pool reference
 
   function automatic int timeout_cycles();
-    return (timeout_reg == 0 || timeout_reg > 128) ? 128 : timeout_reg;
+    return int'(pool_timeout(timeout_reg));
   endfunction
 
   function automatic logic [7:0] active_lanes();
@@ -1081,11 +1202,8 @@ module equ_tb;
       for (int option = 0; option < options; option++)
         if (!bl_skip[l][option])
           bl_state[l] = BLEND_WAIT;
-      bl_partial[l] = 0;
       if (bl_state[l] == BLEND_WAIT) begin
         bl_amb[l] = 0;
-        bl_cancelled[l] = 0;
-        bl_earliest[l] = latest_pilot + RESEED_LATENCY;
         bl_deadline[l] = earliest_pilot + BLEND_WINDOW;
         bl_record[l] = record;
         receivers[l] = 1'b1;
@@ -1168,13 +1286,17 @@ module equ_tb;
                        tap_data[1023:512] != 0))
         fail($sformatf("lanes 4 to 7 not clamped: ready %b valid %b", bin_ready[7:4], tap_valid[7:4]));
 
+      if (hold_check_on)
+        for (int l = 4; l < 8; l++)
+          watch_isolation(l, ready[l]);
+
       for (int l = 0; l < 8; l++) begin
         if (rst_dsp_n && cyc + 1 >= drain_from[l] && cyc + 1 <= drain_to[l] && ready[l])
           fail($sformatf("lane %0d: bin_ready during the drain", l));
         if (tap_valid[l] && (rst_dsp_n || cyc < dsp_assert_at + 3))
           observe_tap(l, tap_data[128 * l +: 128], tap_first[l]);
-        // taps of lanes 4 to 7 may be cut off by the clamps once isolation is requested
-        while (rst_dsp_n && !(l >= 4 && pm_iso_req) && expect_q[l].size() > 0 && !expect_q[l][0].drop &&
+        // every bin taken gives its tap, through an isolation request too
+        while (rst_dsp_n && expect_q[l].size() > 0 && !expect_q[l][0].drop &&
                cyc > expect_q[l][0].accepted + TAP_CYCLES + (expect_q[l][0].held ? HELD_TAP_SLACK : 0)) begin
           lane_errors[l]++;
           fail($sformatf("lane %0d bin %0d: no tap", l, expect_q[l][0].bin));
@@ -1206,6 +1328,8 @@ module equ_tb;
         continue;
       end
       s = stim_q[l][0];
+      if (loop_on)
+        s.e = loop_error(l, s.first ? 0 : in_count[l], s.first ? blocks_begun[l] + 1 : blocks_begun[l]);
       bin_valid[l] <= 1'b1;
       bin_first[l] <= s.first;
       bin_pilot[l] <= s.pilot;
@@ -1547,6 +1671,12 @@ module equ_tb;
         s.gap = r.edit_value;
         stim_q[r.lane][index] = s;
       end
+      EDIT_NO_PILOT: begin
+        s = stim_q[r.lane][index];
+        s.pilot = 0;
+        s.pstart = 0;
+        stim_q[r.lane][index] = s;
+      end
       default: ;
     endcase
   endfunction
@@ -1672,14 +1802,16 @@ module equ_tb;
   // Power
 
   // lanes 4 to 7 stop their traffic at the request
-  task automatic power_down();
-    $display("cycle %0d: pm_iso_req raised", cyc);
+  task automatic power_down(bit keep_bins = 0);
+    $display("cycle %0d: pm_iso_req raised%s", cyc, keep_bins ? " with lanes 4 to 7 streaming" : "");
     pm_iso_req = 1'b1;
     wake_armed = 0;
     for (int l = 4; l < 8; l++) begin
       leave_at[l] = cyc;
-      stim_q[l].delete();
-      head_armed[l] = 0;
+      if (!keep_bins) begin
+        stim_q[l].delete();
+        head_armed[l] = 0;
+      end
     end
   endtask
 
@@ -2244,7 +2376,7 @@ module equ_tb;
     check(errors == 0 && hist_count > record && hist_sure[record] == 8'h01 && hist_choice[record] != 1,
           "pool_sweep_hold", "summaries that arrive during a sweep stay out of it");
 
-    // POOL_TIMEOUT 0 is taken as 128
+    // POOL_TIMEOUT 0 is taken as 80
     configure('{reg_word(8'h81, 0)});
     wait_ctl();
     wait_cycles(APPLY_MARGIN + 20);
@@ -2323,7 +2455,8 @@ module equ_tb;
   // Error monitor, last-good taps and restore
   task automatic test_restore();
     int mark;
-    int cut_marks [8][3];
+    int cut_marks [8][2];
+    int blended_marks [8];
     set_channel(1, 2);
     power_on(0);
     configure('{reg_word(8'h07, 3000)});
@@ -2360,6 +2493,8 @@ module equ_tb;
 
     // fail the last pilot block and delay the restore block into the re-seed
     mark_lanes();
+    for (int l = 0; l < 8; l++)
+      blended_marks[l] = blended_restores[l];
     high_error_blocks = '{-1};
     for (int l = 0; l < 8; l++) begin
       push_period(l, 6, 4 * (7 - l), 1);
@@ -2367,8 +2502,12 @@ module equ_tb;
     end
     wait_idle(8'hFF, 8000);
     high_error_blocks = '{};
-    check(errors == 0 && lanes_blended() == 8'hFF && fewest_restores() >= 1, "restore_meets_reseed",
-          "a re-seed that ends inside a restore block blends its remaining bins after it");
+    mark = 0;
+    for (int l = 0; l < 8; l++)
+      if (blended_restores[l] == blended_marks[l])
+        mark++;
+    check(errors == 0 && lanes_blended() == 8'hFF && fewest_restores() >= 1 && mark == 0, "restore_meets_reseed",
+          "the bins of a restore block that the blend covers are blended, its other bins restored");
 
     // fail, restore, one passing block, fail again
     mark_lanes();
@@ -2379,33 +2518,33 @@ module equ_tb;
           "the block after a restore block is not clean and starts no copy");
     run_period(8'hFF, 6);
 
-    // Data block 1 fails while the re-seed blends, so data block 2 restores
-    // and cancels the blend. An early bin_first cuts that restore block, and
-    // the block it starts must carry no blended bin.
+    // Data block 4 fails long after the blend, so data block 5 restores. An
+    // early bin_first cuts that restore block, and the block that it starts
+    // is neither restored nor clean.
     for (int l = 0; l < 8; l++) begin
-      cut_marks[l] = '{cut_restores[l], cut_copies[l], blends_cancelled[l]};
+      cut_marks[l] = '{cut_restores[l], cut_copies[l]};
       lane_errors[l] = 0;
     end
     mark_lanes();
-    high_error_blocks = '{1};
+    high_error_blocks = '{4};
     for (int l = 0; l < 8; l++) begin
-      push_period(l, 5, 4 * (7 - l), 1);
-      edit_last(l, EDIT_CUT, int'(pilot_blocks(cfg_active[l].pilot_blocks)) + 2, 10, 0);
+      push_period(l, 6, 4 * (7 - l), 1);
+      edit_last(l, EDIT_CUT, int'(pilot_blocks(cfg_active[l].pilot_blocks)) + 5, 10, 0);
     end
     wait_cycles(1);
 
-    // Data block 5 copies and is cut short, and the block that the early
+    // Data block 7 copies and is cut short, and the block that the early
     // bin_first starts fails. Last-good is not valid, so nothing restores.
     high_error_blocks = '{};
     for (int l = 0; l < 8; l++) begin
       push_request(l, REQ_DATA_BLOCK, 3, 0, 0);
-      edit_last(l, EDIT_CUT, 0, 20, 200);
+      edit_last(l, EDIT_CUT, 1, 20, 200);
     end
     wait_cycles(1);
 
-    // Data block 8 copies and is cut short, the block that the early
+    // Data block 9 copies and is cut short, the block that the early
     // bin_first starts passes and is clean, and the block after it copies
-    // and fails, so data block 10 restores.
+    // and fails, so data block 11 restores.
     high_error_blocks = '{1};
     for (int l = 0; l < 8; l++) begin
       push_request(l, REQ_DATA_BLOCK, 3, 0, 0);
@@ -2416,11 +2555,10 @@ module equ_tb;
     wait_idle(8'hFF, 12000);
     mark = 0;
     for (int l = 0; l < 8; l++)
-      if (cut_restores[l] - cut_marks[l][0] < 1 || cut_copies[l] - cut_marks[l][1] < 2 ||
-          blends_cancelled[l] - cut_marks[l][2] < 1 || lane_errors[l] != 0)
+      if (cut_restores[l] - cut_marks[l][0] < 1 || cut_copies[l] - cut_marks[l][1] < 2 || lane_errors[l] != 0)
         mark++;
     check(errors == 0 && mark == 0 && lanes_blended() == 8'hFF && fewest_restores() >= 2, "restore_cut_short",
-          "a cut restore block keeps its blend cancelled, a cut copy leaves last-good not valid");
+          "a cut restore block calls nothing, a cut copy leaves last-good not valid");
     run_period(8'hFF, 6);
 
     // stalls between bins, then data block 5 copies and fails
@@ -2432,6 +2570,26 @@ module equ_tb;
     stall_percent = 0;
     check(errors == 0 && fewest_restores() >= 1, "restore_with_stalls",
           "stalls between bins change no judgement of a block");
+    run_period(8'hFF, 6);
+
+    // Data block 5 fails and restore block 6 fails too, with idle cycles in
+    // front of blocks 6 and 7. Block 6 restores, and block 7 is neither
+    // restored nor clean, since block 6 was not steady.
+    mark_lanes();
+    high_error_blocks = '{5};
+    for (int l = 0; l < 8; l++)
+      push_period(l, 6, 4 * (7 - l), 1);
+    wait_cycles(1);
+    high_error_blocks = '{0};
+    for (int l = 0; l < 8; l++)
+      push_request(l, REQ_DATA_BLOCK, 1, 2 + l, 0);
+    wait_cycles(1);
+    high_error_blocks = '{};
+    for (int l = 0; l < 8; l++)
+      push_request(l, REQ_DATA_BLOCK, 3, 2 + l, 0);
+    wait_idle(8'hFF, 12000);
+    check(errors == 0 && fewest_restores() == 1, "restore_after_gap",
+          "idle cycles after a failing block or a restore block change no judgement");
     run_period(8'hFF, 6);
   endtask
 
@@ -2608,6 +2766,267 @@ module equ_tb;
           "lanes 4 to 7 rejoin and report after isolation across their summaries");
   endtask
 
+  // Loop latency when the pool sweeps on its timeout
+  task automatic test_loop_timeout();
+    int timeouts [4] = '{-1, 80, 81, 255};
+    longint figures [4];
+    longint worst;
+    int mark;
+    bit ok;
+    set_channel(1, 2);
+    power_on(0);
+    configure('{reg_word(8'h01, 0)});
+    wait_ctl();
+    wait_cycles(APPLY_MARGIN + 20);
+
+    // Every lane but lane 3 reports in the same cycle. Lane 3 drops its
+    // period at its second block, so the pool waits for it until the timeout.
+    worst = 0;
+    ok = 1;
+    foreach (timeouts[i]) begin
+      if (timeouts[i] >= 0) begin
+        configure('{reg_word(8'h81, 24'(timeouts[i]))});
+        wait_ctl();
+        wait_cycles(APPLY_MARGIN + 20);
+      end
+      loop_max = 0;
+      loop_samples = 0;
+      mark = sweeps;
+      mark_lanes();
+      for (int l = 0; l < 8; l++)
+        push_period(l, 3, 0, 1);
+      edit_last(3, EDIT_NO_PILOT, 1, 0, 0);
+      wait_idle(8'hFF, 8000);
+      figures[i] = loop_samples == 1 ? loop_max : -1;
+      if (figures[i] < 0 || figures[i] > worst)
+        worst = figures[i] < 0 ? LOOP_LIMIT + 1 : figures[i];
+      $display("cycle %0d: POOL_TIMEOUT %s, loop on the timeout path %0d cycles, %0d sweeps",
+               cyc, timeouts[i] < 0 ? "at reset" : $sformatf("written %0d", timeouts[i]), figures[i], sweeps - mark);
+      ok &= sweeps == mark + 1 && hist_sure[hist_count - 1] == 8'hF7 && lanes_blended() == 8'hFF;
+    end
+    $display("FIGURE loop_cycles_timeout %0d", worst);
+    check(errors == 0 && ok && worst <= LOOP_LIMIT, "loop_timeout",
+          $sformatf("sweep without lane 3, every lane re-seeded %0d cycles after the last pilot bin at worst, limit %0d",
+                    worst, LOOP_LIMIT));
+    check(figures[0] == figures[1] && figures[2] >= figures[1] - 1 && figures[2] <= figures[1] + 1 &&
+          figures[3] >= figures[1] - 1 && figures[3] <= figures[1] + 1, "loop_timeout_largest",
+          $sformatf("POOL_TIMEOUT at reset %0d cycles, written 80 %0d, 81 %0d, 255 %0d", figures[0], figures[1],
+                    figures[2], figures[3]));
+  endtask
+
+  // A lane of 4 to 7 whose first summary comes while the sweep computes
+  task automatic test_late_join();
+    int lag;
+    int record;
+    int mark;
+    set_channel(1, 2);
+    power_on(0);
+
+    // lanes 0 to 6 start their first period together, lane 7 some bins later
+    lag = rnd(6, 12);
+    record = hist_count;
+    mark_lanes();
+    for (int l = 0; l < 8; l++)
+      push_period(l, 4, l == 7 ? 2 * lag : 0, 1);
+    wait_idle(8'hFF, 8000);
+    $display("cycle %0d: lane 7 started %0d bins after the others, its last pilot bin %0d cycles after theirs",
+             cyc, lag, per_last_pilot[7] - per_last_pilot[6]);
+    check(errors == 0 && hist_count == record + 1 && hist_sure[record] == 8'h7F && lanes_blended() == 8'h7F &&
+          lane_mode[7] == MODE_ACTIVE, "late_join_no_model",
+          "the sweep pools lanes 0 to 6, lane 7 joins during it and receives no model");
+
+    // the next period pools lane 7 as well
+    mark = blends_seen[7];
+    record = hist_count;
+    run_period(8'hFF, 4);
+    check(errors == 0 && hist_count == record + 1 && hist_sure[record] == 8'hFF && blends_seen[7] > mark,
+          "late_join_pooled", "lane 7 reports with the current tag and is re-seeded in its second period");
+  endtask
+
+  // Isolation while every lane streams
+  task automatic test_isolate_streaming(bit check_hold);
+    int after_request;
+    int mark;
+    set_channel(1, 2);
+    power_on(0);
+    run_period(8'hFF, 2);
+    mark = errors;
+    after_request = 0;
+    hold_check_on = check_hold;
+    hold_faults = 0;
+    iso_windows = 0;
+    iso_clamped_cycles = 0;
+    for (int l = 4; l < 8; l++)
+      iso_watch[l] = 0;
+    for (int attempt = 0; attempt < (check_hold ? 2 : 6); attempt++) begin
+      for (int l = 0; l < 8; l++) begin
+        bins_after_request[l] = 0;
+        push_request(l, REQ_DATA_BLOCK, 5, 0, 0);
+      end
+
+      // early bin_first in lanes 4 to 7 near the request, so that a held bin may be the last
+      if (attempt % 2 == 1)
+        for (int l = 4; l < 8; l++)
+          edit_last(l, EDIT_CUT, 2, 24 + 5 * attempt, 0);
+      wait_cycles(300 + 7 * attempt);
+      power_down(1);
+      wait_ack(1, "isolated while streaming");
+      $display("cycle %0d: lanes 4 to 7 took %0d, %0d, %0d and %0d bins after the request", cyc,
+               bins_after_request[4], bins_after_request[5], bins_after_request[6], bins_after_request[7]);
+      for (int l = 4; l < 8; l++) begin
+        after_request += bins_after_request[l];
+        stim_q[l].delete();
+        head_armed[l] = 0;
+      end
+      wait_idle(8'h0F, 8000);
+      power_up();
+      wait_ack(0, "bring-up");
+      wait_ready(8'hF0, ack_limit(), "lanes 4 to 7 after power-up");
+    end
+
+    // the clamps keep their values while test_mode is 1, so traffic in 800G goes on
+    if (!check_hold) begin
+      test_mode = 1'b1;
+      mark_lanes();
+      run_period(8'hFF, 4);
+      test_mode = 1'b0;
+      check(errors == mark && lanes_blended() == 8'hFF, "test_mode_keeps_clamps",
+            "a period of every lane with test_mode at 1 and the clamps open");
+    end
+    run_period(8'hFF, 4);
+    if (check_hold)
+      check(hold_faults == 0 && iso_windows == 8 && iso_clamped_cycles > 0, "isolate_tap_hold",
+            $sformatf("no tap_valid or tap_first after the last tap, tap_data 0 in %0d clamped lane cycles, %0d of 8 windows, %0d faults",
+                      iso_clamped_cycles, iso_windows, hold_faults));
+    else
+      check(errors == mark && after_request > 0, "isolate_streaming_taps",
+            $sformatf("every bin taken by lanes 4 to 7 gave its tap, %0d of them after the request", after_request));
+    hold_check_on = 0;
+  endtask
+
+  // Re-seed of a lane that restores again and again
+  task automatic test_restore_lockout();
+    logic [255:0] model;
+    logic [127:0] slope;
+    int restores_before [8];
+    int mark;
+    power_on(0);
+    configure('{reg_word(8'h00, 15), reg_word(8'h01, 0), reg_word(8'h05, 16'h8000), reg_word(8'h07, 4000)});
+    wait_ctl();
+    wait_cycles(APPLY_MARGIN + 20);
+
+    // Blocks 1 to 8 need the swept taps, later blocks the seed of the model
+    // with M_xy = M_yx = 4096 (H_xy = H_yx = 128), which is what the pilots of
+    // blocks 9 to 12 carry.
+    set_flat_channel('{0.0, 0.0, 128.0, 0.0, 128.0, 0.0, 0.0, 0.0});
+    model = '0;
+    set_mean_part(model, 2, 4096);
+    set_mean_part(model, 4, 4096);
+    void'(reseed(model, 16'h8000, RST_DET_FLOOR, loop_seed, slope));
+    loop_swept = init_tap(RST_GAIN);
+    loop_seed_block = 9;
+    loop_forced_block = 21;
+    for (int l = 0; l < 8; l++)
+      for (int b = 0; b < 32; b++)
+        seed_taps[l][b] = 0;
+    loop_on = 1;
+    $display("cycle %0d: closed loop, seed %s, swept taps %s", cyc, tap_text(loop_seed), tap_text(loop_swept));
+
+    // block 1 applies the registers and drops its period at block 2
+    for (int l = 0; l < 8; l++) begin
+      push_period(l, 4, 4 * (7 - l), 1);
+      edit_last(l, EDIT_NO_PILOT, 1, 0, 0);
+      push_period(l, 13, 0, 1);
+    end
+    for (int l = 0; l < 8; l++)
+      restores_before[l] = -1;
+    while (!lanes_idle(8'hFF)) begin
+      @(tick);
+      for (int l = 0; l < 8; l++)
+        if (blocks_begun[l] == 14 && restores_before[l] < 0)
+          restores_before[l] = restore_blocks[l];
+    end
+    loop_on = 0;
+
+    // the seed fills block 20, block 21 fails on purpose and block 22 restores
+    mark = 0;
+    for (int l = 0; l < 8; l++) begin
+      $display("lane %0d: %0d restore blocks up to block 13, then %0d; seed taps in blocks 13 to 22: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+               l, restores_before[l], restore_blocks[l] - restores_before[l], seed_taps[l][13], seed_taps[l][14],
+               seed_taps[l][15], seed_taps[l][16], seed_taps[l][17], seed_taps[l][18], seed_taps[l][19],
+               seed_taps[l][20], seed_taps[l][21], seed_taps[l][22]);
+      if (restores_before[l] < 2 || seed_taps[l][20] != 64)
+        mark++;
+    end
+    check(errors == 0 && mark == 0 && lanes_blended() == 8'hFF, "reseed_after_restores",
+          "after repeated restores the seed reaches the taps of every bin");
+    mark = 0;
+    for (int l = 0; l < 8; l++)
+      if (seed_taps[l][21] == 64 || seed_taps[l][22] != 64 || restore_blocks[l] != restores_before[l] + 1)
+        mark++;
+    check(errors == 0 && mark == 0, "restore_leaves_lockout",
+          "the seeded taps pass and are copied, and one restore after a failing block reloads them");
+    loop_forced_block = -1;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "power_400g": test_power_400g();
+      "resets": test_resets();
+      "pm_handshake": test_pm_handshake();
+      "power_awkward": test_power_awkward();
+      "ctl_packets": test_ctl_packets();
+      "stream_errors": test_stream_errors();
+      "channel": test_channel();
+      "restore": test_restore();
+      "random_start": test_random_start();
+      "reseed_edges": test_reseed_edges();
+      "bringup_config": test_bringup_config();
+      "loop_timeout": test_loop_timeout();
+      "late_join": test_late_join();
+      "isolate_streaming": test_isolate_streaming(0);
+      "isolate_tap_hold": test_isolate_streaming(1);
+      "restore_lockout": test_restore_lockout();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void split_names(string list, ref string names [$]);
+    int start;
+    start = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Clear the stimulus and the test settings before the next test's power-on
+  task automatic next_test();
+    finish_checks();
+    wait_cycles(20);
+    checks_on = 0;
+    for (int l = 0; l < 8; l++) begin
+      stim_q[l].delete();
+      head_armed[l] = 0;
+      restore_vs_seed[l] = 0;
+      stray_ok[l] = 0;
+    end
+    request_q.delete();
+    ctl_q.delete();
+    stall_percent = 0;
+    e_amplitude = 6;
+    high_error_blocks = '{};
+    loop_on = 0;
+    loop_forced_block = -1;
+    hold_check_on = 0;
+    loop_max = 0;
+    loop_samples = 0;
+    wait_cycles(2);
+  endtask
+
   task automatic finish_checks();
     for (int l = 0; l < 8; l++)
       $display("lane %0d: %0d bins, %0d discarded, %0d periods, %0d dropped, %0d blends, %0d restore blocks, %0d tap errors",
@@ -2620,7 +3039,10 @@ module equ_tb;
 
   // Main
 
+  longint test_started = 0;
+
   initial begin
+    string names [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -2636,34 +3058,29 @@ module equ_tb;
     end
     $display("run %s seed %0d, clk_dsp period %0.3f ns", test_name, run_seed, period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "power_400g": test_power_400g();
-      "resets": test_resets();
-      "pm_handshake": test_pm_handshake();
-      "power_awkward": test_power_awkward();
-      "ctl_packets": test_ctl_packets();
-      "stream_errors": test_stream_errors();
-      "channel": test_channel();
-      "restore": test_restore();
-      "random_start": test_random_start();
-      "reseed_edges": test_reseed_edges();
-      "bringup_config": test_bringup_config();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, each from power-on
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        next_test();
+      $display("cycle %0d: test %s", cyc, names[i]);
+      test_started = cyc;
+      run_test(names[i]);
+    end
     finish_checks();
     finish_run();
   end
 
-  // Watchdog at 100000 clk_dsp cycles, several times the longest run
+  // Watchdog at 100000 clk_dsp cycles for each test, several times the longest
 
   initial begin
-    real period;
-    period = 1.0;
-    void'($value$plusargs("period_ns=%f", period));
-    #(100000.0 * period);
-    fail("watchdog: run did not finish");
-    finish_run();
+    forever begin
+      @(tick);
+      if (cyc - test_started > 100000) begin
+        fail("watchdog: run did not finish");
+        finish_run();
+      end
+    end
   end
 
 endmodule

@@ -50,7 +50,6 @@ module equ_corr_tb;
   logic [63:0]  model_data;
   logic         bin_restore;
   logic         bin_copy;
-  logic         blend_cancel;
 
   logic         corr_ren;
   logic [5:0]   corr_raddr;
@@ -97,8 +96,7 @@ module equ_corr_tb;
     .model_beat       (model_beat),
     .model_data       (model_data),
     .bin_restore      (bin_restore),
-    .bin_copy         (bin_copy),
-    .blend_cancel     (blend_cancel)
+    .bin_copy         (bin_copy)
   );
 
   equ_pilot_corr u_corr (
@@ -441,6 +439,7 @@ module equ_corr_tb;
   int  blend_to = 64;
   int  copies_checked = 0;
   int  restores_checked = 0;
+  int  blended_restores = 0;
   int  cuts_seen = 0;
 
   // carry the expected decisions with the bin and compare them at t+5
@@ -469,16 +468,19 @@ module equ_corr_tb;
     block_energy    = 0;
   endfunction
 
+  // only a steady block copies when it passes and restores when it fails
   function automatic void end_block(input bit complete);
     bit pass;
+    bit steady;
     bit clean;
     bit valid_after;
     if (complete) begin
       pass         = block_energy <= int'(model_active[7]);
-      clean        = pass && !block_disturbed && !previous_disturbed;
+      steady       = !block_disturbed && !previous_disturbed;
+      clean        = pass && steady;
       valid_after  = good_valid || role_copy;
       next_copy    = clean;
-      next_restore = !pass && valid_after;
+      next_restore = !pass && steady && valid_after;
       good_valid   = valid_after && !clean;
     end else begin
       next_copy    = 1'b0;
@@ -496,14 +498,14 @@ module equ_corr_tb;
       seed_valid    <= 1'b0;
     end else begin
       if (!init_busy) begin
-        if (bin_restore != (entry.valid && entry.restore) || bin_copy != (entry.valid && entry.copy)
-            || blend_cancel != (entry.valid && entry.restore && entry.first)) begin
-          fail($sformatf("restore %b copy %b cancel %b, expected %b %b %b", bin_restore, bin_copy,
-                         blend_cancel, entry.valid && entry.restore, entry.valid && entry.copy,
-                         entry.valid && entry.restore && entry.first));
+        // a blended bin of a restore block keeps its blend
+        if (bin_restore != (entry.valid && entry.restore && !entry.seed) || bin_copy != (entry.valid && entry.copy)) begin
+          fail($sformatf("restore %b copy %b, expected %b %b", bin_restore, bin_copy,
+                         entry.valid && entry.restore && !entry.seed, entry.valid && entry.copy));
         end
         copies_checked   += int'(entry.valid && entry.copy);
-        restores_checked += int'(entry.valid && entry.restore);
+        restores_checked += int'(entry.valid && entry.restore && !entry.seed);
+        blended_restores += int'(entry.valid && entry.restore && entry.seed);
       end
       expected_line[0] <= {acc_valid, expect_restore, expect_copy, acc_bin == 6'd0, expect_seed};
       expected_line[1] <= expected_line[0];
@@ -830,8 +832,8 @@ module equ_corr_tb;
       end
       blend_from = 64;
       if (i % 50 == 49) begin
-        $display("[%0d] %0d blocks: %0d copy bins, %0d restore bins, %0d cut blocks, %0d errors", cycle,
-                 i + 1, copies_checked, restores_checked, cuts_seen, errors);
+        $display("[%0d] %0d blocks: %0d copy bins, %0d restore bins, %0d blended bins of restore blocks, %0d cut blocks, %0d errors",
+                 cycle, i + 1, copies_checked, restores_checked, blended_restores, cuts_seen, errors);
       end
     end
     error_amplitude = 512;
@@ -849,7 +851,7 @@ module equ_corr_tb;
 
     $display("[%0d] %0d applies, %0d copy bins, %0d restore bins checked, first beat at most %0d cycles after acceptance",
              cycle, applies_seen, copies_checked, restores_checked, worst_latency);
-    if (summaries_checked == 0 || copies_checked == 0 || restores_checked == 0) begin
+    if (summaries_checked == 0 || copies_checked == 0 || restores_checked == 0 || blended_restores == 0) begin
       fail("a check never ran");
     end
     if (errors == 0) begin

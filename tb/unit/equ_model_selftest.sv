@@ -539,6 +539,39 @@ module equ_model_selftest;
                                          make_tap(32767, 0, 0, 0, 0, 0, 0, 0), 63),
               make_tap(32767, 0, 0, 0, 0, 0, 0, 0));
 
+    // POOL_TIMEOUT: 0 and values above 80 are taken as 80
+    check("timeout 0", pool_timeout(0), 80);
+    check("timeout 1", pool_timeout(1), 1);
+    check("timeout 80", pool_timeout(80), 80);
+    check("timeout 81", pool_timeout(81), 80);
+    check("timeout 255", pool_timeout(255), 80);
+
+    // block judgement: only a steady block copies or restores
+    begin
+      bit good_valid;
+      bit next_copy;
+      bit next_restore;
+      good_valid = 0;
+      judge_block(1, 0, 0, 0, good_valid, next_copy, next_restore);
+      check("steady pass copies", {next_copy, next_restore, good_valid}, 3'b100);
+      judge_block(1, 0, 0, 1, good_valid, next_copy, next_restore);
+      check("copy block validates", {next_copy, next_restore, good_valid}, 3'b101);
+      judge_block(0, 0, 0, 0, good_valid, next_copy, next_restore);
+      check("steady fail restores", {next_copy, next_restore, good_valid}, 3'b011);
+      judge_block(0, 1, 0, 0, good_valid, next_copy, next_restore);
+      check("restore block fails, no restore", {next_copy, next_restore, good_valid}, 3'b001);
+      judge_block(0, 0, 1, 0, good_valid, next_copy, next_restore);
+      check("block after a restore fails, no restore", {next_copy, next_restore, good_valid}, 3'b001);
+      judge_block(1, 0, 1, 0, good_valid, next_copy, next_restore);
+      check("block after a blend passes, no copy", {next_copy, next_restore, good_valid}, 3'b001);
+      good_valid = 0;
+      judge_block(0, 0, 0, 1, good_valid, next_copy, next_restore);
+      check("failing copy block restores its copy", {next_copy, next_restore, good_valid}, 3'b011);
+      good_valid = 0;
+      judge_block(0, 0, 0, 0, good_valid, next_copy, next_restore);
+      check("fail without last-good", {next_copy, next_restore, good_valid}, 3'b000);
+    end
+
     $display("equ_model_selftest: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("PASS");

@@ -12,6 +12,9 @@ module equ_pm_hs_tb;
 
   localparam int REPLAY_CYCLES = 10;
 
+  // DRAIN lasts at least this long, so the tap of every bin taken leaves
+  localparam int DRAIN_MIN = 24;
+
   localparam logic [2:0] S_ISOLATED  = 3'd0;
   localparam logic [2:0] S_UP_RESET  = 3'd1;
   localparam logic [2:0] S_UP_SWEEP  = 3'd2;
@@ -38,6 +41,8 @@ module equ_pm_hs_tb;
   logic lanes_clk_en;
   logic lanes_rst_n;
   logic clamp_pass;
+  logic north_pass;
+  logic north_intake;
   logic clamp_open_active;
   logic clamp_open_drain;
 
@@ -91,8 +96,53 @@ module equ_pm_hs_tb;
     .open_active (clamp_open_active),
     .open_drain  (clamp_open_drain),
     .busy        (summary_busy),
-    .pass        (clamp_pass)
+    .pass        (clamp_pass),
+    .pass_intake ()
   );
+
+  // a north copy, a register away from the flags, that keeps the taps open through DRAIN
+  equ_clamp_en #(
+    .DELAY      (1),
+    .DRAIN_OPEN (1'b1)
+  ) u_clamp_en_north (
+    .clk         (clk_dsp),
+    .rst_n       (rst_dsp_sync_n),
+    .test_mode   (test_mode),
+    .open_active (clamp_open_active),
+    .open_drain  (clamp_open_drain),
+    .busy        (summary_busy),
+    .pass        (north_pass),
+    .pass_intake (north_intake)
+  );
+
+  // The north copy passes the taps in the second cycle after the state was
+  // ACTIVE or DRAIN, and the bins only while its register still sees ACTIVE,
+  // which is the state of the cycle before. DRAIN lasts at least DRAIN_MIN
+  // cycles unless a reset cuts it.
+  logic [2:0] state_seen [2];
+  int         north_samples = 0;
+  int         drain_cycles = 0;
+  int         drains = 0;
+
+  always @(negedge clk_dsp) begin
+    if (north_samples >= 3 && rst_dsp_sync_n && !test_mode) begin
+      if (north_pass !== (state_seen[1] == S_ACTIVE || state_seen[1] == S_DRAIN))
+        error($sformatf("north taps pass %b two cycles after state %0d", north_pass, state_seen[1]));
+      if (north_intake !== (state_seen[0] == S_ACTIVE && north_pass))
+        error($sformatf("north bins pass %b a cycle after state %0d", north_intake, state_seen[0]));
+    end
+    if (dut.state == S_DRAIN) begin
+      drain_cycles++;
+    end else if (drain_cycles > 0) begin
+      drains++;
+      if (rst_dsp_sync_n && drain_cycles < DRAIN_MIN)
+        error($sformatf("DRAIN lasted %0d cycles", drain_cycles));
+      drain_cycles = 0;
+    end
+    north_samples = (rst_dsp_sync_n && !test_mode) ? north_samples + 1 : 0;
+    state_seen[1] = state_seen[0];
+    state_seen[0] = rst_dsp_sync_n ? dut.state : S_ISOLATED;
+  end
 
   // Check the clamp enable against the power state: it passes in the cycle
   // after the state was ACTIVE, or DRAIN with summary_busy high, and is
@@ -149,10 +199,12 @@ module equ_pm_hs_tb;
     end
   end
 
-  // Check that the clamps never open under a request
+  // Check that the clamps never open under a request. DRAIN lasts at least
+  // DRAIN_MIN cycles, and the south copy opens again in it when a summary
+  // beat comes.
   always @(posedge clamp_pass) begin
     clamp_opens++;
-    if (pm_iso_req && $realtime - request_rise > REQUEST_LATENCY) begin
+    if (pm_iso_req && $realtime - request_rise > REQUEST_LATENCY && dut.state != S_DRAIN) begin
       error("clamps opened while pm_iso_req is high");
     end
   end
@@ -536,6 +588,7 @@ module equ_pm_hs_tb;
     go_800g("final up");
 
     if (errors == 0) begin
+      $display("[%0t] %0d drains of at least %0d cycles", $realtime, drains, DRAIN_MIN);
       $display("[%0t] equ_pm_hs_tb PASS", $realtime);
     end else begin
       $display("[%0t] equ_pm_hs_tb FAIL with %0d errors", $realtime, errors);

@@ -9,9 +9,9 @@ module equ_pool_tb;
   logic [511:0] link_sum_data;
   logic [7:0]   lane_open = 8'h0f;
   logic [2:0]   cfg_alpha_shift = 3'd2;
-  logic [7:0]   cfg_pool_timeout = 8'd96;
+  logic [7:0]   cfg_pool_timeout = 8'd80;
   logic [1:0]   beat_next = 2'd1;
-  logic [7:0]   active;
+  logic [7:0]   sweep_lanes;
   logic [1:0]   period_tag;
   logic         sweep_done;
   logic         sweep_skip;
@@ -74,6 +74,7 @@ module equ_pool_tb;
   bit     ref_joined   [8];
   bit     ref_reported [8];
   bit     sweep_set    [8];
+  logic [7:0] sweep_active;
   longint ref_mean     [8][8];
   longint ref_slope    [8][8];
   longint ref_smooth   [16];
@@ -109,8 +110,8 @@ module equ_pool_tb;
   endfunction
 
   function automatic int timeout_cycles();
-    if (cfg_pool_timeout == 0 || cfg_pool_timeout > 128) begin
-      return 128;
+    if (cfg_pool_timeout == 0 || cfg_pool_timeout > 80) begin
+      return 80;
     end
     return int'(cfg_pool_timeout);
   endfunction
@@ -168,8 +169,8 @@ module equ_pool_tb;
 
   task automatic check_active(string label);
     checks++;
-    if (active !== ref_active_mask()) begin
-      fail($sformatf("%s: active %02h, expected %02h", label, active, ref_active_mask()));
+    if (dut.active !== ref_active_mask()) begin
+      fail($sformatf("%s: active %02h, expected %02h", label, dut.active, ref_active_mask()));
     end
   endtask
 
@@ -255,6 +256,11 @@ module equ_pool_tb;
     if (sweep_skip != (n == 0)) begin
       fail($sformatf("%s: sweep_skip %0d with n %0d", sweep_label, sweep_skip, n));
     end
+
+    // the model goes to the lanes that were active when R was captured
+    if (n > 0 && sweep_lanes !== sweep_active) begin
+      fail($sformatf("%s: sweep_lanes %02h, expected %02h", sweep_label, sweep_lanes, sweep_active));
+    end
     ref_tag = (ref_tag + 1) % 4;
     if (period_tag != 2'(ref_tag)) begin
       fail($sformatf("%s: period_tag %0d, expected %0d", sweep_label, period_tag, ref_tag));
@@ -285,6 +291,7 @@ module equ_pool_tb;
       for (int l = 0; l < 8; l++) begin
         sweep_set[l] = ref_reported[l];
       end
+      sweep_active = ref_active_mask();
       snapped = 1'b1;
     end
     @(negedge clk);
@@ -657,12 +664,16 @@ module equ_pool_tb;
     send(8'hfe);
     wait_sweep("lane 0 not counted");
 
-    // take POOL_TIMEOUT 0 and 200 as 128
+    // take POOL_TIMEOUT 0 and values above 80 as 80
     $display("[%0d] POOL_TIMEOUT 0", cycle);
     cfg_pool_timeout = 8'd0;
     fill_random(8'h7f, 20000);
     send(8'h7f);
     wait_sweep("timeout 0");
+    cfg_pool_timeout = 8'd81;
+    fill_random(8'h3f, 20000);
+    send(8'h3f);
+    wait_sweep("timeout 81");
     cfg_pool_timeout = 8'd200;
     fill_random(8'h3f, 20000);
     send(8'h3f);
@@ -698,6 +709,16 @@ module equ_pool_tb;
     fill_random(8'haf, 20000);
     send(8'haf, 4, 8'h80);
     wait_sweep("lane 7 opens with beat 3");
+
+    // a lane whose first summary comes while the sweep computes joins, but gets no model from it
+    set_open(8'h0f);
+    set_open(8'h1f);
+    fill_random(8'h1f, 20000);
+    send(8'h0f);
+    idle(6);
+    send(8'h10);
+    wait_sweep("lane 4 joins during the sweep");
+    period(8'h1f, "lane 4 pooled");
 
     // sweep with no reporting lane
     $display("[%0d] empty sweep", cycle);

@@ -10,7 +10,6 @@ module equ_reseed_tb;
   logic [63:0]  model_data;
   logic [15:0]  cfg_gain;
   logic [15:0]  cfg_det_floor;
-  logic         blend_cancel;
   logic         acc_valid;
   logic [5:0]   acc_bin;
   logic         seed_valid;
@@ -24,7 +23,6 @@ module equ_reseed_tb;
     .model_data    (model_data),
     .cfg_gain      (cfg_gain),
     .cfg_det_floor (cfg_det_floor),
-    .blend_cancel  (blend_cancel),
     .acc_valid     (acc_valid),
     .acc_bin       (acc_bin),
     .seed_valid    (seed_valid),
@@ -256,7 +254,6 @@ module equ_reseed_tb;
   longint       first_blend;
   longint       beat3_cycle;
   longint       beat3_gap;
-  longint       cancel_offset;
   int           skipped;
   int           computed;
 
@@ -285,11 +282,7 @@ module equ_reseed_tb;
         load_check  = cycle + 2;
         first_blend = -1;
       end
-      if (blend_cancel) begin
-        left          = 0;
-        cancel_offset = cycle - beat3_cycle;
-      end
-      take = acc_valid && !blend_cancel && left > 0;
+      take = acc_valid && left > 0;
       if (take) begin
         left--;
         blended++;
@@ -374,13 +367,6 @@ module equ_reseed_tb;
     model_data  = data;
     @(negedge clk);
     model_valid = 1'b0;
-  endtask
-
-  task automatic cancel();
-    @(negedge clk);
-    blend_cancel = 1'b1;
-    @(negedge clk);
-    blend_cancel = 1'b0;
   endtask
 
   task automatic set_config(int gain, int det_floor);
@@ -490,7 +476,6 @@ module equ_reseed_tb;
     model_data      = '0;
     cfg_gain        = 16'h0100;
     cfg_det_floor   = 16'd16;
-    blend_cancel    = 1'b0;
     div_start       = 1'b0;
     div_numerator   = '0;
     div_denominator = '1;
@@ -579,7 +564,7 @@ module equ_reseed_tb;
     corner("small, sh negative", m, s, 256, 1, 0);
     $display("  errors so far %0d", errors);
 
-    $display("restart and cancel");
+    $display("restart");
     m = '{32, 0, 3, 0, -2, 0, 30, 0};
     s = '{10, 0, 0, 0, 0, 0, -10, 0};
     make_model(m, s, beat);
@@ -615,21 +600,13 @@ module equ_reseed_tb;
     idle(LATENCY + 80);
     set_config(256, 16);
     $display("  skipped model during a blend, errors so far %0d", errors);
+
+    // a blend runs its 64 bins at a low bin rate
+    density = 30;
     send_model(beat);
-    idle(LATENCY + 30);
-    cancel();
-    idle(60);
-    $display("  cancel %0d cycles after beat 3, errors so far %0d", cancel_offset, errors);
-    send_model(beat);
-    idle(LATENCY - 1);
-    cancel();
-    idle(80);
-    $display("  cancel %0d cycles after beat 3, errors so far %0d", cancel_offset, errors);
-    send_model(beat);
-    idle(50);
-    cancel();
-    idle(LATENCY + 80);
-    $display("  cancel %0d cycles after beat 3, errors so far %0d", cancel_offset, errors);
+    idle(LATENCY + 300);
+    density = 100;
+    $display("  blend at 30%% bin density, errors so far %0d", errors);
     send_last(beat_b[3]);
     idle(LATENCY + 80);
     $display("  beat 3 alone, errors so far %0d", errors);
@@ -645,13 +622,6 @@ module equ_reseed_tb;
                  n % 8 == 0 ? int'($urandom_range(65535, 1)) : int'($urandom_range(64, 1)));
       density = n % 5 == 0 ? $urandom_range(100, 20) : 100;
       send_model(beat);
-      if ($urandom_range(19) == 0)
-        fork
-          begin
-            idle($urandom_range(200));
-            cancel();
-          end
-        join_none
       gap = n % 6 == 0 ? $urandom_range(150) : LATENCY + $urandom_range(100);
       idle(gap);
       if (n % 250 == 249)
