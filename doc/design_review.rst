@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding below is a concrete case that breaks
 the plan, its severity, the fix now in the specification, and the bench run or
 flow check that covers it. The second part holds the cases found on a second
-reading of the plan. Bench runs are named by their plusargs (``test=NAME``).
+reading of the plan, and the third the cases found in the RTL once it was laid
+out, each against the rule that it broke. Bench runs are named by their
+plusargs (``test=NAME``).
 
 First review
 ------------
@@ -147,7 +149,8 @@ First review
      - minor
      - Measured from the earliest active lane, skew bound 32 cycles, timeout
        at most 80 cycles so that the timeout path stays within 256.
-     - ``test=workload`` (``FIGURE loop_cycles``)
+     - ``test=workload`` (``FIGURE loop_cycles``), ``test=loop_timeout``
+       (``FIGURE loop_cycles_timeout``)
    * - 21
      - A new model overwrote the model register mid-blend.
      - minor
@@ -249,3 +252,59 @@ Second reading
        until the tap of every bin taken has left, so no bin passes in CLAMP
        and the lanes keep their clock until after CLAMP.
      - ``test=power_400g`` (check ``clamp_valid_once``), ``test=power_awkward``
+
+Cases in the laid-out RTL
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - Lane 3 drops a period and the pool sweeps on its timeout: the first
+       re-seeded tap leaves 261 cycles after the last pilot bin at the reset
+       value of ``POOL_TIMEOUT`` (96), and about 293 at 128, against the
+       loop latency of 256.
+     - serious
+     - ``POOL_TIMEOUT`` is 80 after reset and at most 80.
+     - ``test=loop_timeout`` (checks ``loop_timeout``,
+       ``loop_timeout_largest``, ``FIGURE loop_cycles_timeout``)
+   * - 33
+     - Lane 7 ends its first period 12 to 24 cycles after the others. Its
+       summary reaches the pool during the sweep, it joins, and it receives
+       the model of a sweep that did not pool it.
+     - moderate
+     - The ``MODEL`` beats go to the active set of the cycle in which ``R``
+       is captured.
+     - ``test=late_join`` (checks ``late_join_no_model``,
+       ``late_join_pooled``), unit bench ``equ_pool_tb``
+   * - 34
+     - The channel moves away from last-good. Every failing block, the
+       restore blocks among them, calls a restore and each restore block
+       cancels the blend, so no re-seed reaches the taps again.
+     - serious
+     - Only a steady block that fails calls a restore, and a blended bin is
+       never restored or cancelled.
+     - ``test=restore_lockout`` (checks ``reseed_after_restores``,
+       ``restore_leaves_lockout``), ``test=restore`` (check
+       ``restore_bad_reseed``)
+   * - 35
+     - At a switch to 400G, lanes 4 to 7 take bins up to their last clock
+       edge, and the last 3 or 4 bins of each never give a tap.
+     - serious
+     - The north copies stop the bins from the second cycle of DRAIN, and
+       DRAIN lasts until the tap of every bin taken has left.
+     - ``test=isolate_streaming`` (check ``isolate_streaming_taps``), unit
+       bench ``equ_pm_hs_tb``
+   * - 36
+     - The UPF's isolation control ``clamp_pass`` is in no netlist, so the
+       isolation of lanes 4 to 7 cannot be checked or implemented from it.
+     - moderate
+     - One strategy per group of clamp gates, each with its own control as
+       the final netlist names it.
+     - ``make upf-check`` and ``make upf-check-cases``

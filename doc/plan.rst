@@ -527,8 +527,10 @@ Budgets
      - At most 256 cycles from a period's last pilot bin at the earliest
        active lane to the first re-seeded tap of every active lane: reducer
        (at most 40), lane link and pool sweep (24 after the last report, or
-       the timeout), model beats and tag (about 10), re-seed (96) and the tap
-       latency (9). The bench measures 194 cycles.
+       the timeout of at most 80 cycles after the first), model beats and tag
+       (about 10), re-seed (96) and the tap latency (9). The bench measures
+       194 cycles when every lane reports and 244 on the timeout path at
+       ``POOL_TIMEOUT`` 80, the worst case.
 
 Hold margins
 ~~~~~~~~~~~~
