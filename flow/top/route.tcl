@@ -32,11 +32,16 @@ global_route -congestion_iterations 50 -congestion_report_file $build/route/cong
 estimate_parasitics -global_routing
 report_corners "global route" $build/route/timing_global.txt
 
-# Bring the east registers to the west registers' mean on the global routes
-# (flow/top/east.tcl). The delay buffers are made in the database and
-# placed and routed with the repairs' cells below.
+# Report the east registers against the west registers' mean on the global
+# routes (flow/top/east.tcl)
+#
+# The ECO balances them on the extracted wires. A delay buffer made in the
+# database here, even when routed in an incremental route, left the
+# estimator's parasitics invalid, and repair_design stopped (EST-0104).
 source $::env(REPO_ROOT)/flow/top/east.tcl
-balance_east route BUFx12_ASAP7_75t_L {} 1
+lassign [east_register_pins] west_clock_pins east_clock_pins
+puts [format "route: east registers' mean %.1f ps, west registers' %.1f ps at SS" \
+  [clock_pins_mean $east_clock_pins slow] [clock_pins_mean $west_clock_pins slow]]
 
 # Repair timing on the global routes, with scan_en released as in the tree
 # stage
