@@ -56,7 +56,7 @@
       "+test=random_start +seed=4 +verilator+rand+reset+2",
       "+test=pm_handshake +seed=5",
       "+test=power_awkward,late_join +seed=6",
-      "+test=ctl_packets +seed=7",
+      "+test=ctl_packets,lone_pstart +seed=7",
       "+test=stream_errors,loop_timeout +seed=8",
       "+test=channel +seed=9",
       "+test=restore,restore_lockout +seed=10",

@@ -142,6 +142,7 @@ module equ_tb;
   localparam int EDIT_MISSING = 3;
   localparam int EDIT_GAP = 4;
   localparam int EDIT_NO_PILOT = 5;
+  localparam int EDIT_LONE_PSTART = 6;
 
   localparam int MODE_ISOLATED = 0;
   localparam int MODE_JOINING = 1;
@@ -1562,6 +1563,8 @@ module equ_tb;
 
   int stall_percent = 0;
   int e_amplitude = 6;
+  // mark bin 0 of every block without bin_pilot with bin_pstart
+  bit lone_pstart = 0;
   // data blocks with a large error, counted from the first, -1 being the last pilot block
   int high_error_blocks [$];
 
@@ -1607,7 +1610,8 @@ module equ_tb;
       foreach (high_error_blocks[i])
         if (high_error_blocks[i] == b - pilot_count)
           e_max = 200;
-      gen_block(l, pilot && pilots_flagged, pilot && pilots_flagged && pstart_flagged && b == 0, b,
+      gen_block(l, pilot && pilots_flagged,
+                pilot && pilots_flagged ? pstart_flagged && b == 0 : lone_pstart, b,
                 lfsr_a, lfsr_b, b == 0 ? first_gap : 0, e_max);
       if (pilot && b % 2 == 1) begin
         lfsr_a = lfsr_step(lfsr_step(lfsr_a));
@@ -1675,6 +1679,12 @@ module equ_tb;
         s = stim_q[r.lane][index];
         s.pilot = 0;
         s.pstart = 0;
+        stim_q[r.lane][index] = s;
+      end
+      EDIT_LONE_PSTART: begin
+        s = stim_q[r.lane][index];
+        s.pilot = 0;
+        s.pstart = 1;
         stim_q[r.lane][index] = s;
       end
       default: ;
@@ -2969,6 +2979,72 @@ module equ_tb;
     loop_forced_block = -1;
   endtask
 
+  // bin_pstart on blocks without bin_pilot, which start nothing
+  task automatic test_lone_pstart();
+    int dropped [8];
+    int record;
+    int mark;
+    bit ok;
+    set_channel(1, 2);
+    power_on(0);
+    run_period(8'hFF, 4);
+    mark = errors;
+
+    // hold the armed registers over data blocks marked bin_pstart
+    configure('{reg_word(8'h00, 5), reg_word(8'h02, 6), reg_word(8'h03, 16'h5A3C), reg_word(8'h07, 18'h2FFFF)});
+    wait_ctl();
+    wait_cycles(APPLY_MARGIN + 20);
+    lone_pstart = 1;
+    for (int l = 0; l < 8; l++)
+      push_request(l, REQ_DATA_BLOCK, 4, 4 * (7 - l), 0);
+    wait_idle(8'hFF, 4000);
+    ok = 1;
+    for (int l = 0; l < 8; l++)
+      ok &= armed[l] && cfg_active[l].mu == RST_MU_SHIFT && cfg_active[l].pilot_blocks == RST_PILOT_BLOCKS;
+    check(errors == mark && ok, "lone_pstart_armed",
+          "four data blocks with bin_pstart leave MU_SHIFT 8 and P 4 in force and the registers armed");
+
+    // apply at the pilot start, then send the summary and the new tag across marked data blocks
+    mark = errors;
+    record = hist_count;
+    run_period(8'hFF, 4);
+    ok = hist_count == record + 1 && hist_sure[record] == 8'hFF;
+    for (int l = 0; l < 8; l++)
+      ok &= !armed[l] && cfg_active[l].mu == 5 && cfg_active[l].pilot_blocks == 6;
+    run_period(8'hFF, 4);
+    ok &= hist_count == record + 2 && hist_sure[record + 1] == 8'hFF;
+    check(errors == mark && ok, "lone_pstart_tag",
+          "registers applied at the pilot start, every lane reports two periods with the current tag");
+
+    // Arm in the middle of a period, which block 3 (bin_pstart without
+    // bin_pilot) then drops. Pilot blocks 4 and 5 fall outside any period.
+    mark = errors;
+    record = hist_count;
+    for (int l = 0; l < 8; l++) begin
+      dropped[l] = periods_dropped[l];
+      push_period(l, 4, 4 * (7 - l), 1);
+      edit_last(l, EDIT_LONE_PSTART, 3, 0, 0);
+    end
+    wait_cycles(150);
+    configure('{reg_word(8'h00, 6), reg_word(8'h02, 4)});
+    wait_idle(8'hFF, 8000);
+    wait_cycles(timeout_cycles() + REPORT_MARGIN);
+    ok = hist_count == record;
+    for (int l = 0; l < 8; l++)
+      ok &= periods_dropped[l] == dropped[l] + 1 && armed[l] && cfg_active[l].mu == 5;
+    check(errors == mark && ok, "lone_pstart_in_period",
+          "the period is dropped without a summary and the registers stay armed");
+
+    // apply the registers at the next pilot start
+    mark = errors;
+    lone_pstart = 0;
+    run_period(8'hFF, 4);
+    ok = hist_count == record + 1 && hist_sure[record] == 8'hFF;
+    for (int l = 0; l < 8; l++)
+      ok &= !armed[l] && cfg_active[l].mu == 6 && cfg_active[l].pilot_blocks == 4;
+    check(errors == mark && ok, "lone_pstart_applied", "MU_SHIFT 6 and P 4 from the next pilot start");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2988,6 +3064,7 @@ module equ_tb;
       "isolate_streaming": test_isolate_streaming(0);
       "isolate_tap_hold": test_isolate_streaming(1);
       "restore_lockout": test_restore_lockout();
+      "lone_pstart": test_lone_pstart();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3019,6 +3096,7 @@ module equ_tb;
     stall_percent = 0;
     e_amplitude = 6;
     high_error_blocks = '{};
+    lone_pstart = 0;
     loop_on = 0;
     loop_forced_block = -1;
     hold_check_on = 0;
