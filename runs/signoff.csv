@@ -3,18 +3,19 @@ equ_lane,bench_block_cycles,128
 equ_lane,bench_block_cycles_400g,128
 equ_lane,bench_loop_cycles,194
 equ_lane,bench_loop_cycles_400g,178
-equ_lane,cell_area_um2,8132.78
+equ_lane,bench_loop_cycles_timeout,244
+equ_lane,cell_area_um2,8149.62
 equ_lane,core_area_um2,17717
 equ_lane,die_area_um2,17751.7
 equ_lane,excepted_endpoints,8
 equ_lane,exceptions,4
-equ_lane,hold_slack_ns,0.00562
+equ_lane,hold_slack_ns,0.004681
 equ_lane,period_ns,1
-equ_lane,power_mw,42.5438
-equ_lane,setup_slack_ns,0.008266
-equ_lane,synth_cells,60257
-equ_lane,timed_endpoints,23184
-equ_lane,wire_length_um,303488
+equ_lane,power_mw,42.7001
+equ_lane,setup_slack_ns,0.014113
+equ_lane,synth_cells,60297
+equ_lane,timed_endpoints,23176
+equ_lane,wire_length_um,309012
 equ_top,bench_block_cycles,128
 equ_top,bench_block_cycles_400g,128
 equ_top,bench_loop_cycles,194
