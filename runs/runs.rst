@@ -508,3 +508,56 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
        only ``record`` (the changed area); flat FF hold +3.5 ps, clock
        slew and scan shift passing; 2,727 hold buffers, 3.0% less area,
        0.3% less leakage, 0.37 mW more power; not a release
+   * - ``873334e``
+     - lane synthesis to views, lane sign-off
+     - +7.9 after the tree, +1.2 at global route repaired, sign-off +14.1
+     - +14.9 after the tree, +10.4 at global route repaired, sign-off +4.7
+     - 0
+     - 0
+     - 60,297 after synthesis, 63,176 final (``make vt-util``)
+     - 8,149.6
+     - the mended lane control; SIGNOFF PASS with ``--record`` and then
+       with ``--release`` (``function_mends.rst``)
+   * - ``873334e``
+     - top tree stage
+     - -1,113.9 before repair
+     - -668.2 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the north copies' line registers, placed beside them, drew both
+       register trees up the die (752.6 ps of slew, registers at 970.7 ps
+       against 718.2 ps for the lanes); stopped
+   * - ``5886889``
+     - top placement and tree stage
+     - -23.6 placed, -137.6 after the tree (``bin_ready[7]``)
+     - +6.8 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - line registers with the south clamp gates: the trees balanced, but
+       ``bin_ready`` took the die-high wire; stopped
+   * - ``20837f9``
+     - top placement and tree stage
+     - +0.1 placed, +9.0 after the tree
+     - +6.2 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - line registers with the north clamp gates and on the north copies'
+       branch (12 flops); the route stage then stopped twice on EST-0104
+       after the east balance's first delay buffer there
+   * - ``340c0af``
+     - top route stage to final
+     - -210.3 / -29.9 at global route, -30.9 before the ECO, +7.3 and +5.1
+       after its two rounds (flow)
+     - +1.3 / +4.5 at global route, +2.0 before the ECO, +2.4 and +2.5
+       after its rounds (flow)
+     - 0
+     - 0 after the detailed route and each ECO round
+     - 40,703 (``make vt-util``)
+     - 5,748.6
+     - the layout of the function mends (``function_mends.rst``)
