@@ -282,29 +282,25 @@ written as in release 1.0 (``tests/cases/handoff_views_write_timing_model.tcl``)
 Known limitations and open items
 --------------------------------
 
-Release 1.1 is commit ``54a328f``. ``make -j4 signoff JOBS=12
-SIGNOFF_FLAGS=--release`` at that commit gave SIGNOFF PASS with the release
-bars at both levels, and every one of the project's own checks passed, on
-a build whose stages were all up to date by their content stamps. The
-first clean-checkout run of the same flow was stopped by the machine running
-out of memory. The second rebuilt the lane byte for byte and gave SIGNOFF
-PASS at ``equ_lane``, but ended in the top's ECO when the session did, so the
-design is not yet signed off by a run from an empty build. The lane is byte for byte release 1.0's, and the top is release
-1.0's sixth layout through an ECO that buffers 11 clock pins. The hand-off
-views of the release are those listed above, built by ``make handoff`` from
-its final databases and checked as described. Its state, with the run of
-each figure, is in the README and in ``runs/release_1_1.rst``. The open
-items that matter to you:
+The present layout, with the function mends of ``873334e``, passes the
+sign-off at ``equ_lane`` with the release bars, but not yet at ``equ_top``:
+setup at SS misses by 21.4 ps on 50 paths from the power handshake's
+``clamp_open_active`` flag into the pool's report stores. Release 1.1
+(``54a328f``) is signed off from a clean checkout, with the RTL from before
+those mends. The README gives the state of every target, with the run of
+each figure. The open items that matter to you:
 
-- Setup at SS has 2.0 ps of slack left in the block, and hold at FF 2.5 ps
-  in flat timing (estimates on the SRAM's typical-only model).
+- The top's setup miss above. Hold at FF passes at the sign-off.
+- Eight clock pins of the north copies' branch are over the sign-off's
+  60 ps slew limit at TT (83.8 ps at ``u_clamp_en4_north``).
 - Static IR at 1.25 times the re-seed's peak, from a power run over the
   re-seed itself, is 1.29%, 1.33% and 1.71% on VDD, VDDS and VSS, within 3%
   (estimates on the SRAM's abstract model).
 - The lane's final netlist still holds the RVT and SLVT filler cells as
   instances without logic; OpenSTA reads them as black boxes.
 - The UPF gives both domains, their supply states and the clamps as existing
-  isolation cells, but OpenROAD's ``read_upf`` accepts only its domain and
-  isolation commands, and no tool of this flow checks it against the layout.
+  isolation cells, one strategy for each group of gates with its own
+  control. ``make upf-check`` resolves every name in the final netlist, but
+  OpenROAD's ``read_upf`` accepts only its domain and isolation commands.
 - The Liberty views cover the functional modes only. Time scan shift on the
   netlists and SPEF of ``build/handoff``.

@@ -144,3 +144,78 @@ The detailed route ended with 0 violations (36 minutes) and each ECO round's
 route with 0 as well. The ECO's clock slew repair added one buffer on the
 north copies' branch, whose 12 loads were over the FF limit (53.6 ps
 against 46.6 ps at ``u_clamp_en7_north``).
+
+The sign-off
+------------
+
+The lane's sign-off passed with ``--record`` (28 checks) and then with
+``--release`` (29, record among them) on the final bench. The top's
+sign-off with ``--record`` failed two checks:
+
+.. code-block:: text
+
+   fail setup/func800/SS: -0.021397 ns (at least 0), u_pm_hs/clamp_open_active$_SDFF_PN0_/QN to u_pool/g_lane[0].slot[178]$_DFFE_PP_/D; 50 of 13338 endpoints miss, by 0.4131 ns in all
+   fail slew/func800/TT: 83.793 ps (at most 60), u_clamp_en4_north/clamp_on$_DFFE_PN1N_/CLK; 8 of 6056 pins over
+   SIGNOFF FAIL equ_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The setup paths start at ``u_pm_hs/clamp_open_active`` on ``clkbuf_leaf_142``,
+behind two clock slew buffers of the tree stage (launch at 649.7 ps), and end
+at report store registers on leaves near 525.6 ps, so about 124 ps of skew
+works against them. The flow's extraction read them at +5.1 ps, so the ECO
+left them. The slew misses are all on the north copies' branch, which the
+12 flops now load. Both are open. The project's own checks on the same
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, lane and top
+     - PASS (4 and 37 chains)
+   * - four-state reset, lane and top
+     - PASS, no unknown in 500 cycles
+   * - 400G simulation
+     - PASS, 1,940 cycles
+   * - SLVT share and utilization
+     - PASS: lane 23.4% and 55.7%, top 16.8%
+   * - UPF names (``make upf-check``), bad inputs
+     - PASS, 12 strategies; both cases fail as they must
+   * - flat timing
+     - FAIL in 2 of 6 runs: SS setup -21.4 ps in func800 and func400, FF hold
+       +2.5 ps in every mode
+   * - clock slew
+     - FAIL in 9 of 9 runs, 3 / 8 / 10 pins over at SS / TT / FF, all on the
+       north copies' branch
+   * - IR of both levels at 1.25 times peak
+     - not run: its first run started before the top's sign-off report
+       existed and stopped on the missing file
+   * - hand-off views
+     - not run on this layout
+
+Against release 1.1 (``54a328f``), from the sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - This layout
+   * - top cells (``make vt-util``)
+     - 43,893
+     - 40,703
+   * - top cell area (um2)
+     - 5,974.0
+     - 5,748.6
+   * - top setup at SS / hold at FF (ps)
+     - +2.0 / +7.0
+     - -21.4 / +2.5
+   * - top port skew (ps)
+     - 46.2
+     - 33.7
+   * - power on the workload at TT (mW)
+     - 356.0
+     - 357.4
+   * - lane setup / hold (ps)
+     - +8.3 / +5.6
+     - +14.1 / +4.7

@@ -10,74 +10,45 @@ block: eight copies of the hardened lane partition `equ_lane` (seven
 `fakeregfile_64x64` SRAMs each) under the top `equ_top`. Lanes 4 to 7 sit on
 the switched rail VDDS and are clamped while it is off (400G mode).
 
-![Release 1.1's top (the sixth routed top through the ECO with the clock slew repair, commit `54a328f`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge and the channels; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
+![The top of this layout (commit `340c0af`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge, the channels and the north channel's clamp rows; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
 
-Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`). It adds the
-clock slew repair on the extracted wires to the ECO stage and writes new
-hand-off timing views: a late and an early view per mode and corner, with
-the sign-off's derates and `pg_pin` groups, no more optimistic than flat
-timing anywhere. From a clean clone of that commit with an empty `build/`
-and an empty `HOME`, `make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`
-rebuilt both levels and gave SIGNOFF PASS with the release bars at
-`equ_lane` (29 checks) and at `equ_top` (30 checks). Every one of the
-project's own checks passed, the clock slew check included, and the target
-exited 0 after 4 h 48 min on 15 cores shared with another top run. `make
-handoff` then passed every check of its views. Release 1.1 is therefore
-signed off, from that run. Its figures equal those of the earlier release
-run on an up-to-date build, and the figures below are from release 1.1's
-runs where they name it.
+The present layout carries four mends of the RTL and one of the UPF
+(`runs/function_mends.rst`): the pool's timeout keeps the loop latency within
+256 cycles, the `MODEL` beats go only to the lanes that were active when the
+sweep captured its reporting set, a restore no longer locks re-seeds out,
+lanes 4 to 7 give the tap of every bin that they take before their clamps
+close at a switch to 400G, and the UPF names an isolation control that the
+final netlist has for each group of clamp gates. Both levels were built
+from an empty build at `340c0af`, with the top's tree stage of the area
+and power recovery after release 1.1 (the registers east of K on a tree of
+their own, hold repaired by class). The lane passes its sign-off with `--release` (SIGNOFF PASS, 29 checks). The top's sign-off fails two of its 29 checks: `slack`, with setup at SS -21.4 ps on 50 paths from the power handshake's `clamp_open_active` flag into the pool's report stores, and `clocks`, with 8 clock pins of the north copies' branch over the 60 ps slew limit at TT (83.8 ps at `u_clamp_en4_north`). So the present layout is not signed off, and its flat timing and clock slew checks fail on the same paths and pins. Every other check of the top's sign-off passes, DRC, LVS by tracing, IR, electrical, port skew and the bench among them, and so do the scan shift, four-state reset, 400G, SLVT and UPF checks.
 
-The commits after release 1.1 change the top's tree stage to recover area
-and leakage; none of them is a release. The scan chains are stitched again
-by clock leaf, hold is repaired with a margin for each class of path, and
-the ECO repairs hold only where the extracted wires come within 2 ps of a
-miss, or 8 ps on paths that a lane launches (`runs/area_power_recovery.rst`,
-`runs/area_power_recovery_2.rst`). Buffering the tree nets across the
-keep-out K at its corner (`81cd527`) left the tree within its slew limits
-at SS before the ECO, but the branches behind those buffers came 19 to
-143 ps late, so the port skew failed at SS (55.7 ps against 50 ps). Since
-`7f6b700` the registers east of K have a clock tree of their own, fed by
-one chain of buffers under K and balanced on the west registers' mean at
-the tree stage, on the global routes and in the ECO
-(`runs/area_power_recovery_3.rst`). That layout, built from the tree
-stage in the build of `81cd527`, has setup +13.0 ps and hold +3.5 ps on the
-flow's extraction, 2,727 hold buffers against release 1.1's 5,385, and
-3.0% less cell area at the top. Its sign-off failed one `clocks` item, the
-port skew of a north clamp-enable copy, 50.4 ps against 50 ps. The ECO was
-then run again at `a6d7230` with the north copies balanced on their mean
-(`runs/area_power_recovery_3.rst`). Its sign-off passed every check but
-`record`, which fails on the changed cell area and wire length until a
-release records them (29 passed: `slack`, `clocks`, `routing` and `drc`
-among them), with setup +12.6 ps and hold +3.5 ps. Flat timing (FF hold
-+3.5 ps), the clock slew and the scan shift through the 37 chains passed.
-It has 2,727 hold buffers against release 1.1's 5,385, 3.0% less cell area
-and 0.3% less leakage at the top, but its own cells take 0.37 mW more, in
-the clock tree. It was built from the tree stage in an existing build, so it
-is not a release, and release 1.1 stays the current release.
-
-Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`): from a clean
-checkout, `make signoff` rebuilt both levels in 5 h 49 min and gave SIGNOFF
-PASS at both levels, with every own check passing but clock slew. Its
-layouts are byte for byte the lane of `7a33f75` and the sixth routed top
-(layout of `c0fab04`), and release 1.1's flow is release 1.0's up to the
-top's ECO (its stages' content stamps are unchanged). The lane's own picture is `runs/lane_floorplan.png`;
-`runs/top_final.png` and `runs/lane_final.png` draw every layer, framed on
-the die (the top's from release 1.1's layout, the lane's from its final
-layout). doc/integration.rst tells a chip team how to place, supply, clock,
-test and time the block, and which hand-off views `make handoff` builds.
+Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`), signed off from a
+clean checkout with `--release` at both levels and every own check passing,
+with `make handoff` passing on its views. Its RTL is the one before these
+mends, so it is the previous release, and its figures are not those of the
+present layout. Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`).
+The lane's own picture is `runs/lane_floorplan.png`; `runs/top_final.png`
+and `runs/lane_final.png` draw every layer of release 1.1's layouts, framed
+on the die. doc/integration.rst tells a chip team how to place, supply,
+clock, test and time the block, and which hand-off views `make handoff`
+builds.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d303df8`, with one change since: the lane clock
-gate `equ_clock_gate` instantiates an ICGx5 in place of an ICGx1, because flat
-timing of the third routed top (`runs/flat_timing.rst`) found the ICGx1 gates
-driving the lanes' clock pins with up to 615 ps of slew at SS, which the
-lanes' timing views do not model. The function is unchanged. The first freeze
-at `97d7cb2` was followed by two changes that keep the behaviour and only
-make the netlist comparable with the RTL (the power state register keeps its
-written encoding, and the pool's report stores, smoother bank and staging
-line are packed arrays). The outlines are frozen with the RTL: the lane is
-64.206 x 276.480 um and the top die 594.702 x 331.020 um.
+The RTL was frozen at commit `d303df8` and changed since in two ways. The
+lane clock gate `equ_clock_gate` instantiates an ICGx5 in place of an ICGx1,
+because flat timing of the third routed top (`runs/flat_timing.rst`) found
+the ICGx1 gates driving the lanes' clock pins with up to 615 ps of slew at
+SS, which the lanes' timing views do not model. The function mends of
+`873334e` change `equ_pkg`, `equ_ctl_decode`, `equ_pool`, `equ_seq`,
+`equ_lane_ctrl`, `equ_reseed`, `equ_lane`, `equ_pm_hs`, `equ_clamp_en` and
+`equ_top` as the interface now states. The first freeze at `97d7cb2` was
+followed by two changes that keep the behaviour and only make the netlist
+comparable with the RTL (the power state register keeps its written
+encoding, and the pool's report stores, smoother bank and staging line are
+packed arrays). The outlines are frozen with the RTL: the lane is 64.206 x
+276.480 um and the top die 594.702 x 331.020 um.
 
 ## Targets and results
 
@@ -87,89 +58,87 @@ power and IR figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release`, 29 checks (record included; DRC on 40 of the die's 196 windows, the tool's sample) | `runs/release_1_1.rst`, `54a328f`; `runs/lane_signoff.rst` |
-| Lane setup at SS / hold at FF (sign-off) | 0 ps | +8.3 ps / +5.6 ps (estimates: SRAM paths) | `runs/lane_signoff.rst` |
-| Lane static IR drop, VDD / VSS | 0.8% | 0.47% / 0.36% (estimate) | `runs/lane_signoff.rst` |
-| Lane power on the workload at TT | none | 42.5 mW, the SRAMs at 3 mW each (estimate) | `runs/lane_signoff.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (record included), after a run with `--record` | `runs/function_mends.rst`, `340c0af` |
+| Lane setup at SS / hold at FF (sign-off) | 0 ps | +14.1 ps / +4.7 ps (estimates: SRAM paths) | `runs/function_mends.rst`, `340c0af` |
+| Lane static IR drop, VDD / VSS | 0.8% | 0.42% / 0.41% (estimate) | lane sign-off, `runs/function_mends.rst`, `340c0af` |
+| Lane power on the workload at TT | none | 42.7 mW, the SRAMs at 3 mW each (estimate) | lane sign-off, `runs/function_mends.rst`, `340c0af` |
 | Lane outline | 17,752 um2 (locked) | 64.206 x 276.480 um, 17,752 um2 | lane sign-off |
-| Lane utilization, routed | 54% | 55.6% of the core (cells, taps and SRAMs over the core) | `make vt-util`, `54a328f` |
-| SLVT share, lane routed | at most 35% | 23.7% of cells | `make vt-util`, `54a328f` |
-| Lane cells | 50,000 planned (locked), 1.5x bar | 60,257 after synthesis, 63,046 on the final database (`make vt-util`) | `runs/signoff.csv`, `54a328f` |
-| Top placed timing, func800 | within 50 ps of 1 ns at SS | +1.7 ps | `runs/runs.rst`, `23d18c4` |
-| Top after the clock tree, setup / hold | 0 ps | +10.4 ps / +14.7 ps, 3,987 hold buffers | `runs/top_backend.rst` (sixth pass), `c0fab04` |
-| Top at global route, repaired, setup / hold | 0 ps | -17.5 ps (one recovery check into a north copy, after legalization; the ECO repaired it) / +10.0 ps, 1,304 hold buffers with the inputs' hold margins | `runs/top_backend.rst`, `c0fab04` |
-| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +6.3 ps / +8.0 ps after two rounds: 11 BUFx12 in front of the clock pins over their slew limits in the first, the setup and hold that they cost repaired in the second | `runs/clock_slew.rst`, `54a328f` |
-| Top detailed route | 0 markers | 0 after the route, 0 after each ECO round | `runs/top_backend.rst`, `54a328f` |
-| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release`, 30 checks (DRC on 408 of the die's 2,040 windows, the tool's sample; LVS by tracing, routing, slack, clocks, electrical, ir, levels, goals and record among them) | `runs/release_1_1.rst`, `54a328f` |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | release 1.1 from a clean clone with an empty build: SIGNOFF PASS at both levels with `--release`, every own check passing, `make signoff` exiting 0 after 4 h 48 min on a shared machine, and `make handoff` passing | `runs/release_1_1.rst` (third attempt), `54a328f` |
-| Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +2.0 ps at SS, hold +7.0 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/release_1_1.rst`, `54a328f` |
-| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 46.2 ps at most, worst register clock pin 38.9 ps at TT (`u_clamp_en4_north`; 50.2 ps on the sixth layout) | `runs/release_1_1.rst`, `54a328f` |
-| Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 304 ps at SS, worst load 18.1 fF | `runs/release_1_1.rst`, `54a328f` |
-| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.84 / 3.03 / 8.17 mV, 0.69% / 0.43% / 1.17% of 0.7 V (estimate) | `runs/release_1_1.rst`, `54a328f` |
-| Top power on the workload at TT | none | 356 mW: 15.6 mW in the top's own cells (0.12 mW of it leakage), plus eight lanes at 42.5 mW with the SRAMs at 3 mW each (estimate) | the sign-off's `power` check, `54a328f` |
+| Lane utilization, routed | 54% | 55.7% of the core (cells, taps and SRAMs over the core) | `make vt-util`, `340c0af` |
+| SLVT share, lane routed | at most 35% | 23.4% of cells | `make vt-util`, `340c0af` |
+| Lane cells | 50,000 planned (locked), 1.5x bar | 60,297 after synthesis, 63,176 on the final database (`make vt-util`) | `runs/signoff.csv`, `340c0af` |
+| Top placed timing, func800 | within 50 ps of 1 ns at SS | +0.1 ps | `runs/runs.rst`, `20837f9` |
+| Top after the clock tree, setup / hold | 0 ps | +9.0 ps / +6.2 ps | `runs/runs.rst`, `20837f9` |
+| Top at global route, repaired, setup / hold | 0 ps | -29.9 ps (the pool's report stores) / +4.5 ps | `runs/runs.rst`, `340c0af` |
+| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +5.1 ps / +2.5 ps after two rounds (26.5 ps more setup than the sign-off reads) | `runs/function_mends.rst`, `340c0af` |
+| Top detailed route | 0 markers | 0 after the route, 0 after each ECO round | `runs/function_mends.rst`, `340c0af` |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 27 of 29 checks pass (DRC, LVS by tracing, routing, electrical, ir, levels and goals among them); `slack` and `clocks` fail, see the next rows | `runs/function_mends.rst`, `340c0af` |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not run for the present layout (its sign-off ran by hand in this build, see the record); release 1.1 passed from a clean clone (`runs/release_1_1.rst`, `54a328f`) | `runs/function_mends.rst`, `340c0af` |
+| Top setup and hold, every mode and corner (sign-off) | 0 ps | **FAIL**: `slack` 61 of 63, setup -21.4 ps at SS in func800 and func400 (50 endpoints, `u_pm_hs/clamp_open_active` into `u_pool/g_lane[0].slot[178]` and the other report stores); hold +2.5 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/function_mends.rst`, `340c0af` |
+| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | **FAIL**: `clocks` 21 of 24, port skew 33.7 ps at most (`u_clamp_en4_north`), but 8 clock pins of the north copies' branch over 60 ps at TT, worst 83.8 ps at `u_clamp_en4_north` | `runs/function_mends.rst`, `340c0af` |
+| Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 294.5 ps at SS, worst load 19.5 fF | `runs/function_mends.rst`, `340c0af` |
+| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.40 / 3.04 / 7.78 mV, 0.63% / 0.43% / 1.11% of 0.7 V (estimate) | `runs/function_mends.rst`, `340c0af` |
+| Top power on the workload at TT | none | 357.4 mW, the top's own cells with 0.12 mW of leakage, plus eight lanes at 42.7 mW with the SRAMs at 3 mW each (estimate) | the sign-off's `power` check, `340c0af` |
 | Top static IR drop before routing, VDD / VDDS / VSS | 1.6% | 0.77% / 0.81% / 1.18% (estimate) | `make top-ir-estimate`, `23d18c4` |
-| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | 1.29% / 1.33% / 1.71% with the lane's own run over its re-seed (44.95 mW against 42.54 mW on the workload); the earlier estimate that packed the re-seed's power into its 96 cycles gave 2.98% / 3.09% / 4.03% on the fifth layout and is kept as an upper bound (estimate) | `runs/ir_both_levels.rst`, `make ir-maps`, `54a328f` |
-| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | on the sign-off's parasitics, all six runs pass: SS setup +2.0 ps, hold +23.0 / +23.9 / +23.9 ps; FF hold +2.5 ps (func800), +5.0 ps (func400), +7.0 ps (shift) | `runs/release_1_1.rst`, `54a328f` |
-| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | on the sign-off's parasitics, 0 pins over in all nine runs (6, 13 and 18 at SS, TT and FF on the sixth layout): worst `u_lane5/clk_dsp` 66.8 ps against 70.0 ps at SS, 44.4 ps against 47.0 ps at TT, `clkbuf_leaf_331_clk_dsp_regs/A` 44.9 ps against 46.6 ps at FF | `runs/clock_slew.rst`, `54a328f` |
-| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | every port passes in all nine pairs of views (the lane at SS, TT and FF, the top in func800 and func400 at each corner): the views give data ports 0.4 to 31.2 ps less slack than flat timing, and the lanes' scan inputs, whose flat hold slack is over 500 ps, up to 114.0 ps less; views written as in release 1.0 fail by up to 180.3 ps at FF (`make handoff-cases`; 181.8 ps on release 1.0's own layout) | `runs/handoff_views.rst`, `make handoff`, `54a328f` |
-| SLVT share, top routed | at most 35% | 15.2% of cells | `make vt-util`, `54a328f` |
-| Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `54a328f` |
-| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, 5,423 flops, PASS; top: 37 chains, 49,414 flops, PASS | `make scan-sim`, `54a328f` |
-| 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `runs/x400g.rst`, `54a328f` |
+| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | not yet run on the present layout (its first run started before the top's sign-off report existed and stopped); release 1.1: 1.29% / 1.33% / 1.71% (estimate) | `runs/ir_both_levels.rst`, `54a328f` |
+| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | **FAIL** in 2 of 6 runs, on the sign-off's parasitics: SS setup -21.4 ps (func800, func400; shift +641.9 ps), SS hold +19.3 ps, FF hold +2.5 ps in every mode | `make flat-timing`, `340c0af` |
+| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | **FAIL** in 9 of 9 runs, on the sign-off's parasitics: 3, 8 and 10 pins over at SS, TT and FF, all on the north copies' branch, worst `u_clamp_en4_north/clamp_on` 91.5 ps against 86.6 ps at SS | `make clock-slew`, `340c0af` |
+| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | not run on the present layout; release 1.1: every port passes in all nine pairs of views | `runs/handoff_views.rst`, `54a328f` |
+| SLVT share, top routed | at most 35% | 16.8% of cells | `make vt-util`, `340c0af` |
+| Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `340c0af` |
+| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, PASS; top: 37 chains, PASS | `make scan-sim`, `340c0af` |
+| 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `make x400g`, `340c0af` |
+| UPF names in the final netlist | every control and gate resolves | PASS, 12 strategies, each gate's enable traced to its control; both bad inputs fail | `make upf-check`, `make upf-check-cases`, `340c0af` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
 | Top outline | 196,859 um2 (locked) | 594.702 x 331.020 um, 196,858 um2 | the frozen outline (`make check-floorplan`) |
-| Top cells of its own | 34,000 planned (locked) | 33,993 after synthesis, 37,530 after placement, 43,893 on the final database (`make vt-util`) | `runs/runs.rst`, `54a328f` |
+| Top cells of its own | 34,000 planned (locked) | 34,182 after synthesis, 40,703 on the final database (`make vt-util`) | `runs/signoff.csv`, `340c0af` |
 | Block rate, 800G / 400G | at most 128 cycles a block | 128 / 128 | bench, `FIGURE block_cycles` |
-| Loop latency, 800G / 400G | at most 256 cycles | 194 / 178 | bench, `FIGURE loop_cycles` |
-| Coverage, lines / branches | 90% | top 99.40% / 98.58%, lane 99.56% / 98.83% | `signoff run --only ...,coverage,mutants` at `83960eb` (top), lane sign-off at `7a33f75` |
-| Mutants caught, all / control | 85% and 70% | top 26 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 | `signoff run --only ...,coverage,mutants` at `83960eb` (top), lane sign-off at `7a33f75` |
+| Loop latency, 800G / 400G, and on the timeout path | at most 256 cycles | 194 / 178, and 244 when the pool sweeps on its timeout at `POOL_TIMEOUT` 80, the largest value | bench, `FIGURE loop_cycles`, `FIGURE loop_cycles_timeout` |
+| Coverage, lines / branches | 90% | top 99.40% / 98.58% at `83960eb`, lane 99.56% / 98.83% on the present layout's sign-off | `signoff run --only ...,coverage,mutants`, lane sign-off at `340c0af` |
+| Mutants caught, all / control | 85% and 70% | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 | `signoff run --only ...,coverage,mutants` at `0d0a829`, both sign-offs at `340c0af` |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and RTL of both levels (frozen,
-with the lane clock gate's cell size changed); the bench with its coverage
-and mutant bars at both levels; `make signoff` of release 1.1 from a clean
-checkout with an empty build, and `make handoff` on its result; the
-sign-off command's release runs at both levels on release 1.1's layout (SIGNOFF PASS at `equ_lane` and `equ_top`,
-slack in every mode and corner, clocks, electrical, IR, routing, LVS by
-tracing and DRC on the tool's sample of windows among them); flat timing of
-the whole hierarchy in every mode at SS and FF; the clock slew at every pin
-of the top's trees in every mode and corner, now closed by the ECO's repair
-on the extracted wires; the IR drop of both levels at 1.25 times the
-re-seed's peak within 3% per rail (`runs/ir_both_levels.rst`); the scan
-shift through all 37 chains, the four-state reset and the 400G simulations
-of the final netlists; the SLVT share and utilization; the hand-off views
-with their checks, the timing views no more than 2 ps optimistic against
-flat timing at any port (`make handoff`, `runs/handoff_views.rst`).
+Closed: the specification, reference model and RTL of both levels with the
+function mends; the bench with its coverage and mutant bars at both levels,
+a test for each mend that failed on the RTL before it; the lane's layout,
+signed off with `--release`; the top's layout through its ECO with 0
+detailed-route markers, and its sign-off in every check but `slack` and
+`clocks` (DRC on the tool's sample of windows, LVS by tracing, routing,
+electrical, IR, port skew, power, levels and goals among them); the scan
+shift through every chain, the four-state reset and the 400G simulations of
+the final netlists; the SLVT share and utilization; the UPF's names resolved
+in the final netlist (`make upf-check`, with its bad inputs in `make
+upf-check-cases`).
 
 Open:
 
-- The area and power recovery after release 1.1
-  (`runs/area_power_recovery_3.rst`): the layout with the east registers
-  on a tree of their own saves 3.0% of the top's cell area and half its
-  hold buffers, but its hold buffers moved from the pool to the bin inputs
-  of the lanes (1,305, all there for the flow's margins alone), it saves
-  only 0.3% of the top's leakage while its clock tree takes 0.34 mW more,
-  and it has not been through a clean-checkout run. A swap to higher threshold voltages by
-  slack was tried on a scratch copy of the fourth run's final top: its
-  first batch (4,745 cells with over 200 ps of setup slack) left setup as
-  it was, its second (5,123 cells over 120 ps) broke setup by 125 ps, and
-  its step that swaps back cells under 15 ps found none, so it is not in
-  the flow. The top's hold repair by
-  class holds the SI pins false in the pass of the other endpoints, which
-  also hides the D pins of the same scan flops from the resizer's repair in
-  that pass (the timer itself still reports those D pins), so those get the
-  scan class's margin. The north copies' balance on the middle of their
-  arrivals (`1e374b8`) has not run yet.
-- Setup at SS has 2.0 ps left at the sign-off and in flat timing, and FF
-  hold 2.5 ps in flat timing, 12.4 and 2.2 ps less than on the sixth
-  layout, after the ECO's clock slew buffers and the repairs that followed
-  them.
-- Six mutant survivors (top 6, 8, 18 and 22, lane 27 and 92) are listed
-  with the logic that each changes and why no port shows it; one of them
-  (lane 27) is equivalent to the design.
-- The UPF is written but OpenROAD's `read_upf` accepts only its domain and
-  isolation commands; the sign-off does not judge UPF.
+- The top's sign-off fails setup at SS by 21.4 ps on 50 paths from
+  `u_pm_hs/clamp_open_active` into the pool's report stores. Its launch
+  register's leaf comes about 124 ps after the capture registers' leaves,
+  behind the tree stage's clock slew buffers, and the flow's extraction
+  read the same paths 26.5 ps better (+5.1 ps), so its ECO left them. Flat
+  timing fails on the same paths. An ECO on the routed database that
+  repairs them on the sign-off's parasitics has not been written.
+- The top's `clocks` check and the project's clock slew check fail on the
+  north copies' branch, which now clocks 12 flops (4 clamp flops and their
+  8 line registers): 8 pins over 60 ps at TT, worst 83.8 ps at
+  `u_clamp_en4_north`, 91.5 ps against 86.6 ps at SS. Each ECO round's
+  slew repair added one buffer on that branch, and lane 4's copies stayed
+  over (96.5 ps at SS before the second round).
+- The IR drop of both levels at 1.25 times peak and the hand-off views have
+  not run on the present layout, and no clean-checkout `make signoff` of
+  it has run. Release 1.1's figures for them are those of the RTL before
+  the mends.
+- The area and power recovery after release 1.1 is carried in this layout
+  (40,703 top cells against release 1.1's 43,893, 5,748.6 against 5,974.0
+  um2, leakage 0.125 against 0.121 mW); a Vt swap by slack is not in the
+  flow.
+- Mutant survivors (top 6, 17 and 24, lane 26 and 91) are listed in
+  `signoff/pending` with the logic that each changes and why no port shows
+  it.
+- OpenROAD's `read_upf` accepts only the UPF's domain and isolation
+  commands, and the sign-off does not judge UPF; `make upf-check` is the
+  project's own check of its names.
 - The hand-off views are written for the functional modes only, and the
   top's reset ports carry no arcs (their bound lies inside the block).
 
