@@ -90,6 +90,68 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Move a launch register to an earlier leaf of the register tree
+#
+# The nearest leaf within the distance whose rise arrival at SS is at least
+# gain ps before the register's own takes the register's clock pin. Returns
+# the two nets whose pins changed.
+proc eco_early_leaf {register gain distance} {
+  global block
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} {
+    error "eco: no register $register"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set own_net [$clock_pin getNet]
+  set own [clock_rise_arrival $register/CLK slow]
+  lassign [eco_slew_centre $inst] x y
+  set limit [ord::microns_to_dbu $distance]
+  set best ""
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_dsp_regs [$leaf getName]]} {
+      continue
+    }
+    lassign [eco_slew_centre $leaf] leaf_x leaf_y
+    set far [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$far > $limit || ($best ne "" && $far >= [lindex $best 1])} {
+      continue
+    }
+    set arrival [clock_rise_arrival [$leaf getName]/Y slow]
+    if {$arrival <= $own - $gain} {
+      set best [list $leaf $far $arrival]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf within $distance um of $register arrives $gain ps before its $own ps"
+  }
+  lassign $best leaf far arrival
+  set leaf_net [[$leaf findITerm Y] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  puts [format "eco: %s moved from %s (%.1f ps at SS) to %s (%.1f ps), %.1f um away" \
+    $register [$own_net getName] $own [$leaf_net getName] $arrival [ord::dbu_to_microns $far]]
+  return [list $own_net $leaf_net]
+}
+
+# Clock edits of the first round, ahead of the slew repair and the north
+# balance
+#
+# u_pm_hs/clamp_open_active gates the pool's report stores. Its leaf sits
+# behind the two slew buffers that the tree stage put on its branch, and
+# on the layout of 340c0af it arrived 124 ps after the leaves of the stores
+# that it reaches, at SS. The sign-off read setup at -21.4 ps on 50 of those
+# paths there, though the ECO had repaired them on its own estimate of the
+# new wires. The flag moves to a leaf at least 40 ps earlier. Its own
+# inputs had 168 ps of setup and 39 ps of hold to spare, and the hold of
+# its shift path to the next flop of its chain (34 ps at FF) is repaired
+# below with the rest.
+source $::env(REPO_ROOT)/flow/top/north.tcl
+set edited {}
+if {$eco_round == 1} {
+  lappend edited {*}[eco_early_leaf {u_pm_hs/clamp_open_active$_SDFF_PN0_} 40.0 40.0]
+  lappend edited {*}[split_north $eco_tag BUFx12_ASAP7_75t_L]
+}
+
 # Buffers in front of clock pins over their slew limits, ahead of the
 # north balance and the repairs, which then see the new arrivals
 if {$eco_round == 1} {
@@ -99,8 +161,8 @@ eco_slew_repair $slew_over $eco_tag
 
 # Bring the north clamp-enable copies back to the registers' mean, and the
 # east registers to the west registers' (flow/top/east.tcl)
-source $::env(REPO_ROOT)/flow/top/north.tcl
 set rejoined [balance_north eco BUFx4_ASAP7_75t_L {}]
+lappend rejoined {*}$edited
 source $::env(REPO_ROOT)/flow/top/east.tcl
 lappend rejoined {*}[balance_east $eco_tag BUFx4_ASAP7_75t_L {}]
 

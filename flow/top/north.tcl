@@ -115,3 +115,84 @@ proc balance_north {tag buffer_cell refresh {use_odb 0}} {
     [north_arrival slow] [north_arrival fast] $mean [mean_clock_arrival clk_dsp fast] $added $removed]
   return $changed
 }
+
+# A clock buffer in front of one group of loads, at a given place;
+# returns the buffer
+proc north_group_buffer {name buffer_cell pins x y} {
+  set first [lindex $pins 0]
+  insert_buffer -buffer_cell $buffer_cell -load_pins [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_out
+  set net [$first getNet]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "north: no buffer in front of [llength $pins] loads for $name"
+}
+
+# Split the branch's last net by copy
+#
+# The branch's last buffer drove the 12 flops on one net along the north
+# edge, about 170 um from lane 4's copy to lane 7's. On the layout of
+# 340c0af the flops at its far ends received the clock with up to 80.8 ps
+# of slew at FF, against 46.6 ps, and the ECO's slew buffers, each placed
+# between the driver and the pins over, left the net as long. Each copy now
+# gets a buffer at its flops' centroid, and each pair of copies (lanes 4
+# and 5, lanes 6 and 7) a buffer midway between the pair's buffers, so that
+# every copy is two buffers behind the branch's last net. The copies must
+# still share one net; otherwise nothing is changed. Returns the nets
+# whose pins changed.
+proc split_north {tag buffer_cell} {
+  global north_flops
+  set block [ord::get_db_block]
+  set nets [lsort -unique [lmap inst $north_flops {[[$inst findITerm CLK] getNet] getName}]]
+  if {[llength $nets] != 1} {
+    puts "north: the copies are on [llength $nets] clock nets, left as they are"
+    return {}
+  }
+  set branch_net [$block findNet [lindex $nets 0]]
+  set changed [list $branch_net]
+
+  set copy_buffers [dict create]
+  foreach lane {4 5 6 7} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $north_flops {
+      if {[string match u_clamp_en${lane}_north/* [$inst getName]]} {
+        lappend pins [$inst findITerm CLK]
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      }
+    }
+    if {[llength $pins] != 3} {
+      error "north: lane $lane's copy has [llength $pins] flops, not 3"
+    }
+    set x [expr {$sum_x / 3.0}]
+    set y [expr {$sum_y / 3.0}]
+    set buffer [north_group_buffer clknorth_${tag}_copy$lane $buffer_cell $pins $x $y]
+    dict set copy_buffers $lane [list $buffer $x $y]
+    lappend changed [[$buffer findITerm Y] getNet]
+    puts [format "north: %s drives lane %d's copy from (%.1f, %.1f)" [$buffer getName] $lane $x $y]
+  }
+
+  foreach {pair lanes} {west {4 5} east {6 7}} {
+    lassign [dict get $copy_buffers [lindex $lanes 0]] first_buffer first_x first_y
+    lassign [dict get $copy_buffers [lindex $lanes 1]] second_buffer second_x second_y
+    set x [expr {($first_x + $second_x) / 2.0}]
+    set y [expr {($first_y + $second_y) / 2.0}]
+    set buffer [north_group_buffer clknorth_${tag}_$pair $buffer_cell \
+      [list [$first_buffer findITerm A] [$second_buffer findITerm A]] $x $y]
+    lappend changed [[$buffer findITerm Y] getNet]
+    puts [format "north: %s drives lanes %d and %d's buffers from (%.1f, %.1f)" [$buffer getName] {*}$lanes $x $y]
+  }
+
+  set loads [expr {[llength [$branch_net getITerms]] - 1}]
+  if {$loads != 2} {
+    error "north: the branch's last net keeps $loads loads after the split, not 2"
+  }
+  return $changed
+}
