@@ -449,7 +449,10 @@ clk_dsp tree: a buffer chain from the clock port up the always-on half of
 the lane 3/4 channel and along the north channel clocks them, with delay
 buffers at its foot that bring them to the registers' mean arrival, set on
 the placement's estimate by the tree stage and again by the ECO on the
-extracted wires. The
+extracted wires. The chain's last net spans the four copies (about 170 um),
+so the ECO puts a buffer at each copy's three flops and one between each
+pair of copies, which keeps every pin of the branch within the clock slew
+limit. The
 top's M5 straps stop 1.5 um short of the lane row where a lane's south pin
 on M5 stands within 0.3 um of them, and the via stacks from M5 to M8 and
 from the lanes' M6 pins to M9 have at most four rows or columns of cuts, so
@@ -491,6 +494,14 @@ stage and the ECO add or take off such buffers again on the global routes
 and on the extracted wires, as they do for the north copies. The lanes' clock gates
 stay on the main tree, where the lane balance evens out its two crossings
 of K.
+
+The tree stage's clock slew repair can leave a leaf behind two buffers
+that its neighbours do not have. The power handshake's ``clamp_open_active``
+flag, which gates the pool's report stores, sat on such a leaf 124 ps after
+the stores' leaves at SS, and its paths missed setup by 21.4 ps at the
+sign-off. The ECO moves it to the nearest leaf within 40 um that arrives at
+least 40 ps earlier, since its own inputs have over 100 ps of setup to
+spare.
 
 Every constant input of the top has a tie cell of its own next to it.
 Synthesis drives some constants through a buffer, which the tie repair does

@@ -219,3 +219,5 @@ Against release 1.1 (``54a328f``), from the sign-off reports:
    * - lane setup / hold (ps)
      - +8.3 / +5.6
      - +14.1 / +4.7
+
+The ECO of ``c2a812a`` repaired both (``top_clock_eco.rst``).

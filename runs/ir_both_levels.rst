@@ -139,3 +139,20 @@ window run, drawn by ``make ir-total-reseed``): ``ir_top_vdd.png``,
 ``ir_top_vdds.png`` (the switched grid, own analysis of the final database,
 worst 4.00 mV at lane 5's pins), ``ir_top_vss.png``,
 ``ir_lane_vdd_reseed.png`` and ``ir_lane_vss_reseed.png``.
+
+Layout of the function mends with the clock ECO (``c2a812a``)
+--------------------------------------------------------------
+
+``make ir-maps JOBS=4`` (the lane's run over its first re-seed on the lane
+of ``340c0af``, then the sum on the top's sign-off of ``c2a812a``):
+
+.. code-block:: text
+
+   rail   worst lane top at pins    lane     sum top cells   scaled  percent  limit
+   VDD    u_lane0           2.83    3.14    5.97      4.41     7.66    1.22%   3.0%
+   VDDS   u_lane5           3.04    3.14    6.18         -     7.94    1.26%   3.0%
+   VSS    u_lane6           4.03    2.78    6.82      7.78    10.28    1.63%   3.0%
+   ir_total: PASS
+
+The committed maps are from this run now (the switched grid's own analysis
+reads 4.02 mV at lane 5's pins).

@@ -561,3 +561,14 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 40,703 (``make vt-util``)
      - 5,748.6
      - the layout of the function mends (``function_mends.rst``)
+   * - ``c2a812a``
+     - top ECO and final
+     - -30.9 before the ECO, +7.3 after its first round, +4.7 extracted
+       (flow)
+     - +2.0 before the ECO, +2.4 and +2.3 (flow)
+     - 0
+     - 0 after the ECO's route
+     - 40,708 (``make vt-util``)
+     - 5,744.1
+     - the clamp-open flag on an earlier leaf, the north branch split by
+       copy (``top_clock_eco.rst``)

@@ -21,16 +21,16 @@ equ_top,bench_block_cycles_400g,128
 equ_top,bench_loop_cycles,194
 equ_top,bench_loop_cycles_400g,178
 equ_top,bench_loop_cycles_timeout,244
-equ_top,cell_area_um2,5748.62
+equ_top,cell_area_um2,5749.59
 equ_top,core_area_um2,196537
 equ_top,die_area_um2,196858
 equ_top,excepted_endpoints,176
 equ_top,exceptions,18
-equ_top,hold_slack_ns,0.002478
+equ_top,hold_slack_ns,0.002346
 equ_top,max_delays_ns,1
 equ_top,period_ns,1
-equ_top,power_mw,357.385
-equ_top,setup_slack_ns,-0.021397
+equ_top,power_mw,357.413
+equ_top,setup_slack_ns,0.004732
 equ_top,synth_cells,34182
 equ_top,timed_endpoints,41813
-equ_top,wire_length_um,336597
+equ_top,wire_length_um,336669

@@ -10,7 +10,7 @@ block: eight copies of the hardened lane partition `equ_lane` (seven
 `fakeregfile_64x64` SRAMs each) under the top `equ_top`. Lanes 4 to 7 sit on
 the switched rail VDDS and are clamped while it is off (400G mode).
 
-![The top of this layout (commit `340c0af`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge, the channels and the north channel's clamp rows; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
+![The top of this layout (commit `c2a812a`), drawn from its final DEF by `make pictures`: lanes 0 to 3 on VDD (blue) and lanes 4 to 7 on the switched VDDS (orange) in a row along the north edge, each with its seven SRAMs (grey); the top's own cells (green) in the strip along the south edge, the channels and the north channel's clamp rows; its clock tree cells (red); the keep-out K under the lane 4/5 channel](runs/top_floorplan.png)
 
 The present layout carries four mends of the RTL and one of the UPF
 (`runs/function_mends.rst`): the pool's timeout keeps the loop latency within
@@ -21,7 +21,16 @@ close at a switch to 400G, and the UPF names an isolation control that the
 final netlist has for each group of clamp gates. Both levels were built
 from an empty build at `340c0af`, with the top's tree stage of the area
 and power recovery after release 1.1 (the registers east of K on a tree of
-their own, hold repaired by class). The lane passes its sign-off with `--release` (SIGNOFF PASS, 29 checks). The top's sign-off fails two of its 29 checks: `slack`, with setup at SS -21.4 ps on 50 paths from the power handshake's `clamp_open_active` flag into the pool's report stores, and `clocks`, with 8 clock pins of the north copies' branch over the 60 ps slew limit at TT (83.8 ps at `u_clamp_en4_north`). So the present layout is not signed off, and its flat timing and clock slew checks fail on the same paths and pins. Every other check of the top's sign-off passes, DRC, LVS by tracing, IR, electrical, port skew and the bench among them, and so do the scan shift, four-state reset, 400G, SLVT and UPF checks.
+their own, hold repaired by class). The top's ECO at `c2a812a` then moved
+the power handshake's `clamp_open_active` flag to an earlier clock leaf and
+split the north copies' clock branch by copy (`runs/top_clock_eco.rst`).
+The lane passes its sign-off with `--release` (SIGNOFF PASS, 29 checks).
+The top passes its sign-off with `--record` (SIGNOFF PASS, 29 checks):
+setup +4.7 ps at SS and hold +2.3 ps at FF, and every clock pin within the
+slew limit. Flat timing, clock slew, scan shift, four-state reset, 400G,
+SLVT, UPF and the hand-off views' comparison with flat timing pass on the
+same layout. These runs were made by hand in one build on this machine, not
+by `make signoff` from a clean checkout.
 
 Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`), signed off from a
 clean checkout with `--release` at both levels and every own check passing,
@@ -69,68 +78,53 @@ power and IR figures.
 | Top placed timing, func800 | within 50 ps of 1 ns at SS | +0.1 ps | `runs/runs.rst`, `20837f9` |
 | Top after the clock tree, setup / hold | 0 ps | +9.0 ps / +6.2 ps | `runs/runs.rst`, `20837f9` |
 | Top at global route, repaired, setup / hold | 0 ps | -29.9 ps (the pool's report stores) / +4.5 ps | `runs/runs.rst`, `340c0af` |
-| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +5.1 ps / +2.5 ps after two rounds (26.5 ps more setup than the sign-off reads) | `runs/function_mends.rst`, `340c0af` |
-| Top detailed route | 0 markers | 0 after the route, 0 after each ECO round | `runs/function_mends.rst`, `340c0af` |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 27 of 29 checks pass (DRC, LVS by tracing, routing, electrical, ir, levels and goals among them); `slack` and `clocks` fail, see the next rows | `runs/function_mends.rst`, `340c0af` |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not run for the present layout (its sign-off ran by hand in this build, see the record); release 1.1 passed from a clean clone (`runs/release_1_1.rst`, `54a328f`) | `runs/function_mends.rst`, `340c0af` |
-| Top setup and hold, every mode and corner (sign-off) | 0 ps | **FAIL**: `slack` 61 of 63, setup -21.4 ps at SS in func800 and func400 (50 endpoints, `u_pm_hs/clamp_open_active` into `u_pool/g_lane[0].slot[178]` and the other report stores); hold +2.5 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/function_mends.rst`, `340c0af` |
-| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | **FAIL**: `clocks` 21 of 24, port skew 33.7 ps at most (`u_clamp_en4_north`), but 8 clock pins of the north copies' branch over 60 ps at TT, worst 83.8 ps at `u_clamp_en4_north` | `runs/function_mends.rst`, `340c0af` |
-| Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 294.5 ps at SS, worst load 19.5 fF | `runs/function_mends.rst`, `340c0af` |
-| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.40 / 3.04 / 7.78 mV, 0.63% / 0.43% / 1.11% of 0.7 V (estimate) | `runs/function_mends.rst`, `340c0af` |
-| Top power on the workload at TT | none | 357.4 mW, the top's own cells with 0.12 mW of leakage, plus eight lanes at 42.7 mW with the SRAMs at 3 mW each (estimate) | the sign-off's `power` check, `340c0af` |
+| Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +4.7 ps / +2.3 ps, the second round not needed | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top detailed route | 0 markers | 0 after the route, 0 after the ECO's route | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 checks (DRC, LVS by tracing, routing, electrical, ir, levels and goals among them) | `runs/top_clock_eco.rst`, `c2a812a` |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not run for the present layout (its sign-off runs and checks ran by hand in one build, see the records); release 1.1 passed from a clean clone (`runs/release_1_1.rst`, `54a328f`) | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +4.7 ps at SS, hold +2.3 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 29.2 ps at most (`u_decode/word_sop`, SS), worst clock pin 26.0 ps at TT | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 294.5 ps at SS, worst load 19.4 fF | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top static IR drop, VDD / VDDS / VSS (sign-off) | 1.6% | `ir` passes: 4.41 / 3.04 / 7.78 mV, 0.63% / 0.43% / 1.11% of 0.7 V (estimate) | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top power on the workload at TT | none | 357.4 mW, the top's own cells with 0.12 mW of leakage, plus eight lanes at 42.7 mW with the SRAMs at 3 mW each (estimate) | the sign-off's `power` check, `c2a812a` |
 | Top static IR drop before routing, VDD / VDDS / VSS | 1.6% | 0.77% / 0.81% / 1.18% (estimate) | `make top-ir-estimate`, `23d18c4` |
-| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | not yet run on the present layout (its first run started before the top's sign-off report existed and stopped); release 1.1: 1.29% / 1.33% / 1.71% (estimate) | `runs/ir_both_levels.rst`, `54a328f` |
-| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | **FAIL** in 2 of 6 runs, on the sign-off's parasitics: SS setup -21.4 ps (func800, func400; shift +641.9 ps), SS hold +19.3 ps, FF hold +2.5 ps in every mode | `make flat-timing`, `340c0af` |
-| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | **FAIL** in 9 of 9 runs, on the sign-off's parasitics: 3, 8 and 10 pins over at SS, TT and FF, all on the north copies' branch, worst `u_clamp_en4_north/clamp_on` 91.5 ps against 86.6 ps at SS | `make clock-slew`, `340c0af` |
-| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | not run on the present layout; release 1.1: every port passes in all nine pairs of views | `runs/handoff_views.rst`, `54a328f` |
-| SLVT share, top routed | at most 35% | 16.8% of cells | `make vt-util`, `340c0af` |
-| Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `340c0af` |
-| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, PASS; top: 37 chains, PASS | `make scan-sim`, `340c0af` |
-| 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `make x400g`, `340c0af` |
-| UPF names in the final netlist | every control and gate resolves | PASS, 12 strategies, each gate's enable traced to its control; both bad inputs fail | `make upf-check`, `make upf-check-cases`, `340c0af` |
+| IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | 1.22% / 1.26% / 1.63% (estimate) | `make ir-maps`, `runs/ir_both_levels.rst`, `c2a812a` |
+| Flat timing, SS setup / hold, FF hold, every mode | 0 ps | PASS in 6 of 6 runs, on the sign-off's parasitics: SS setup +4.7 ps (func800, func400; shift +641.9 ps), SS hold +19.3 ps, FF hold +2.3 ps in every mode | `make flat-timing`, `c2a812a` |
+| Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | PASS in 9 of 9 runs, on the sign-off's parasitics: worst `u_lane5/clk_dsp` 62.1 ps against 70.0 ps at SS, `clkkeep_07993/A` 41.4 ps against 46.6 ps at FF | `make clock-slew`, `c2a812a` |
+| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | PASS: every port of both levels, in all nine pairs of views, 0 ports more than 2 ps optimistic | `make handoff`, `c2a812a` |
+| SLVT share, top routed | at most 35% | 16.8% of cells | `make vt-util`, `c2a812a` |
+| Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `c2a812a` |
+| Scan shift through the final lane / top | every chain, in order | lane: 4 chains, PASS; top: 37 chains, PASS | `make scan-sim`, `c2a812a` |
+| 400G simulation of the final netlists, lanes 4 to 7 unknown while VDDS is off | no unknown in always-on logic or at the outputs, lanes 0 to 3 at full rate, taps equal to the model | PASS, 1,940 cycles, 3 estimate periods with re-seeds, VDDS down, up and down | `make x400g`, `c2a812a` |
+| UPF names in the final netlist | every control and gate resolves | PASS, 12 strategies, each gate's enable traced to its control; both bad inputs fail | `make upf-check`, `make upf-check-cases`, `c2a812a` |
 | Top aspect | 1.8:1 | 594.702 x 331.020 um, 1.797 | `make check-floorplan` |
 | Top outline | 196,859 um2 (locked) | 594.702 x 331.020 um, 196,858 um2 | the frozen outline (`make check-floorplan`) |
-| Top cells of its own | 34,000 planned (locked) | 34,182 after synthesis, 40,703 on the final database (`make vt-util`) | `runs/signoff.csv`, `340c0af` |
+| Top cells of its own | 34,000 planned (locked) | 34,182 after synthesis, 40,708 on the final database (`make vt-util`) | `runs/signoff.csv`, `c2a812a` |
 | Block rate, 800G / 400G | at most 128 cycles a block | 128 / 128 | bench, `FIGURE block_cycles` |
 | Loop latency, 800G / 400G, and on the timeout path | at most 256 cycles | 194 / 178, and 244 when the pool sweeps on its timeout at `POOL_TIMEOUT` 80, the largest value | bench, `FIGURE loop_cycles`, `FIGURE loop_cycles_timeout` |
-| Coverage, lines / branches | 90% | top 99.40% / 98.58% at `83960eb`, lane 99.56% / 98.83% on the present layout's sign-off | `signoff run --only ...,coverage,mutants`, lane sign-off at `340c0af` |
-| Mutants caught, all / control | 85% and 70% | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 | `signoff run --only ...,coverage,mutants` at `0d0a829`, both sign-offs at `340c0af` |
+| Coverage, lines / branches | 90% | top 99.40% / 98.79%, lane 99.56% / 98.83%, each on its level's present sign-off | top sign-off at `c2a812a`, lane sign-off at `340c0af` |
+| Mutants caught, all / control | 85% and 70% | top 27 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 | top sign-off at `c2a812a`, lane sign-off at `340c0af` |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and RTL of both levels with the
 function mends; the bench with its coverage and mutant bars at both levels,
 a test for each mend that failed on the RTL before it; the lane's layout,
-signed off with `--release`; the top's layout through its ECO with 0
-detailed-route markers, and its sign-off in every check but `slack` and
-`clocks` (DRC on the tool's sample of windows, LVS by tracing, routing,
-electrical, IR, port skew, power, levels and goals among them); the scan
-shift through every chain, the four-state reset and the 400G simulations of
-the final netlists; the SLVT share and utilization; the UPF's names resolved
-in the final netlist (`make upf-check`, with its bad inputs in `make
-upf-check-cases`).
+signed off with `--release`; the top's layout with the clock ECO, signed
+off with `--record` in all 29 checks; flat timing in every mode and corner,
+the clock slew at every tree pin, the scan shift through every chain, the
+four-state reset and the 400G simulations of the final netlists; the SLVT
+share and utilization; the UPF's names resolved in the final netlist
+(`make upf-check`, with its bad inputs in `make upf-check-cases`); the
+hand-off views and their comparison with flat timing.
 
 Open:
 
-- The top's sign-off fails setup at SS by 21.4 ps on 50 paths from
-  `u_pm_hs/clamp_open_active` into the pool's report stores. Its launch
-  register's leaf comes about 124 ps after the capture registers' leaves,
-  behind the tree stage's clock slew buffers, and the flow's extraction
-  read the same paths 26.5 ps better (+5.1 ps), so its ECO left them. Flat
-  timing fails on the same paths. An ECO on the routed database that
-  repairs them on the sign-off's parasitics has not been written.
-- The top's `clocks` check and the project's clock slew check fail on the
-  north copies' branch, which now clocks 12 flops (4 clamp flops and their
-  8 line registers): 8 pins over 60 ps at TT, worst 83.8 ps at
-  `u_clamp_en4_north`, 91.5 ps against 86.6 ps at SS. Each ECO round's
-  slew repair added one buffer on that branch, and lane 4's copies stayed
-  over (96.5 ps at SS before the second round).
-- The IR drop of both levels at 1.25 times peak and the hand-off views have
-  not run on the present layout, and no clean-checkout `make signoff` of
-  it has run. Release 1.1's figures for them are those of the RTL before
-  the mends.
+- The top's sign-off with the release bars (`--release`) and a
+  clean-checkout `make signoff` have not run on the present layout; its
+  runs were made by hand in one build (`runs/top_clock_eco.rst`).
 - The area and power recovery after release 1.1 is carried in this layout
-  (40,703 top cells against release 1.1's 43,893, 5,748.6 against 5,974.0
+  (40,708 top cells against release 1.1's 43,893, 5,749.6 against 5,974.0
   um2, leakage 0.125 against 0.121 mW); a Vt swap by slack is not in the
   flow.
 - Mutant survivors (top 6, 17 and 24, lane 26 and 91) are listed in
@@ -157,7 +151,7 @@ time to `build/stage_times.txt`.
 | `make ci` | The landing checks, and the test command: the lock, the top-level bench with its coverage and mutants at both levels, the unit benches, the lane's flow through placement, `signoff run --early` at both levels, and the floorplan target check. `.ci/run` calls it step by step. |
 | `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement of one level. |
 | `make lane-views` | The lane's clock tree, routing, ECO, final database, GDS and its timing views, one corner a session. |
-| `make top-final` | The top's clock tree, routing, ECO, final database and GDS on the lane's views. Both ECO rounds buffer the clock pins whose slew is over the limits of `make clock-slew` on the extracted wires. `ECO_EDITS=eco/FILE.tcl` adds a functional or metal-only change to the ECO stage. |
+| `make top-final` | The top's clock tree, routing, ECO, final database and GDS on the lane's views. The ECO's first round moves the clamp-open flag to an earlier leaf and splits the north copies' clock branch by copy, and both rounds buffer the clock pins whose slew is over the limits of `make clock-slew` on the extracted wires. `ECO_EDITS=eco/FILE.tcl` adds a functional or metal-only change to the ECO stage. |
 | `make top-ir-estimate` | A static IR estimate of the top's grid on its placed database, before routing. |
 | `make bench-top`, `make bench-lane` | The bench, its coverage and its mutants at one level. |
 | `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and the checks of `make post`: those on the final netlists (scan shift, four-state reset, 400G simulation, SLVT share) beside the sign-off runs, those on the sign-off's results (flat timing, clock slew, IR) after them. Run it as `make -j4 signoff JOBS=12` (four targets side by side, twelve jobs a sign-off run); `SIGNOFF_FLAGS=--release` gives the sign-off runs the release bars. |
