@@ -291,9 +291,9 @@ figure. The open items that matter to you:
 - Static IR at 1.25 times the re-seed's peak, from a power run over the
   re-seed itself, is 1.22%, 1.26% and 1.63% on VDD, VDDS and VSS, within 3%
   (estimates on the SRAM's abstract model).
-- The top's sign-off of the present layout ran with ``--record`` in one
-  build; its run with the release bars and a clean-checkout ``make
-  signoff`` have not run on it.
+- The sign-off runs of the present layout were made by hand in one build,
+  with the release bars at both levels; a clean-checkout ``make signoff``
+  has not run on it.
 - The lane's final netlist still holds the RVT and SLVT filler cells as
   instances without logic; OpenSTA reads them as black boxes.
 - The UPF gives both domains, their supply states and the clamps as existing

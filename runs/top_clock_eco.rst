@@ -71,6 +71,14 @@ The sign-off
    PASS  drc          3 of 3 items passed, 3417 s
    SIGNOFF PASS equ_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The run with ``--release`` that followed, in a folder of its own
+(61 minutes, beside the IR runs), passed as well:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS equ_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The lane's layout is the one of ``340c0af``, whose sign-off passed with
 ``--release``, and did not change. The project's own checks on this layout:
 
@@ -129,6 +137,5 @@ Against the layout of ``340c0af``, from the sign-off reports:
      - 357.4
      - 357.4
 
-Not run on this layout: the top's sign-off with ``--release`` and
-``make signoff`` from a clean checkout. The runs above were started by
+Not run on this layout: ``make signoff`` from a clean checkout. The runs above were started by
 hand in one build, and their times are in ``build/stage_times.txt``.

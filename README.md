@@ -25,9 +25,10 @@ their own, hold repaired by class). The top's ECO at `c2a812a` then moved
 the power handshake's `clamp_open_active` flag to an earlier clock leaf and
 split the north copies' clock branch by copy (`runs/top_clock_eco.rst`).
 The lane passes its sign-off with `--release` (SIGNOFF PASS, 29 checks).
-The top passes its sign-off with `--record` (SIGNOFF PASS, 29 checks):
-setup +4.7 ps at SS and hold +2.3 ps at FF, and every clock pin within the
-slew limit. Flat timing, clock slew, scan shift, four-state reset, 400G,
+The top passes its sign-off with `--record` (SIGNOFF PASS, 29 checks) and
+then with `--release` (SIGNOFF PASS, 30 checks, record among them): setup
++4.7 ps at SS and hold +2.3 ps at FF, and every clock pin within the slew
+limit. Flat timing, clock slew, scan shift, four-state reset, 400G,
 SLVT, UPF and the hand-off views' comparison with flat timing pass on the
 same layout. These runs were made by hand in one build on this machine, not
 by `make signoff` from a clean checkout.
@@ -80,7 +81,7 @@ power and IR figures.
 | Top at global route, repaired, setup / hold | 0 ps | -29.9 ps (the pool's report stores) / +4.5 ps | `runs/runs.rst`, `340c0af` |
 | Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +4.7 ps / +2.3 ps, the second round not needed | `runs/top_clock_eco.rst`, `c2a812a` |
 | Top detailed route | 0 markers | 0 after the route, 0 after the ECO's route | `runs/top_clock_eco.rst`, `c2a812a` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 checks (DRC, LVS by tracing, routing, electrical, ir, levels and goals among them) | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (record, DRC, LVS by tracing, routing, electrical, ir, levels and goals among them), after a run with `--record` | `runs/top_clock_eco.rst`, `c2a812a` |
 | `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not run for the present layout (its sign-off runs and checks ran by hand in one build, see the records); release 1.1 passed from a clean clone (`runs/release_1_1.rst`, `54a328f`) | `runs/top_clock_eco.rst`, `c2a812a` |
 | Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +4.7 ps at SS, hold +2.3 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/top_clock_eco.rst`, `c2a812a` |
 | Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 29.2 ps at most (`u_decode/word_sop`, SS), worst clock pin 26.0 ps at TT | `runs/top_clock_eco.rst`, `c2a812a` |
@@ -111,7 +112,7 @@ Closed: the specification, reference model and RTL of both levels with the
 function mends; the bench with its coverage and mutant bars at both levels,
 a test for each mend that failed on the RTL before it; the lane's layout,
 signed off with `--release`; the top's layout with the clock ECO, signed
-off with `--record` in all 29 checks; flat timing in every mode and corner,
+off with `--record` and then with `--release`; flat timing in every mode and corner,
 the clock slew at every tree pin, the scan shift through every chain, the
 four-state reset and the 400G simulations of the final netlists; the SLVT
 share and utilization; the UPF's names resolved in the final netlist
@@ -120,9 +121,9 @@ hand-off views and their comparison with flat timing.
 
 Open:
 
-- The top's sign-off with the release bars (`--release`) and a
-  clean-checkout `make signoff` have not run on the present layout; its
-  runs were made by hand in one build (`runs/top_clock_eco.rst`).
+- No clean-checkout `make signoff` has run on the present layout; its
+  sign-off runs and checks were made by hand in one build
+  (`runs/top_clock_eco.rst`).
 - The area and power recovery after release 1.1 is carried in this layout
   (40,708 top cells against release 1.1's 43,893, 5,749.6 against 5,974.0
   um2, leakage 0.125 against 0.121 mW); a Vt swap by slack is not in the
