@@ -429,10 +429,10 @@ command per cycle and never refuses one.
 An ``APPLY`` that arrives while the shadows are already armed changes nothing.
 A ``CFG`` after an ``APPLY`` and before the next ``bin_pstart`` is taken with
 that apply. A ``CFG`` or ``APPLY`` that reaches the lane no later than the
-cycle after a ``bin_pstart`` bin 0 is accepted acts on that bin. A later one
-acts at the next ``bin_pstart``. A ``MODEL`` beat 3 without beats 0 to 2 of the same model takes
-whatever the shadow holds: the sequencer always sends the four beats in four
-consecutive cycles.
+cycle in which a ``bin_pstart`` bin 0 is accepted acts on that bin. A later
+one acts at the next ``bin_pstart``. A ``MODEL`` beat 3 without beats 0 to 2
+of the same model takes whatever the shadow holds: the sequencer always sends
+the four beats in four consecutive cycles.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -802,7 +802,8 @@ per component, which is ``g (M^-1 + D (k - 31.5))`` in tap format.
 
 The computation takes ``RESEED_LATENCY`` = 96 cycles from beat 3. The blend
 covers 64 processed bins, starting with the first bin accepted 95 or more
-cycles after the cycle in which beat 3 reaches the lane. A
-new model that is taken during a blend restarts the 64-bin blend with its own
-seed at the first bin after its own computation ends. A skipped re-seed
-leaves a blend in progress running.
+cycles after the cycle in which beat 3 reaches the lane (the held bin of an
+early ``bin_first`` counts from 11 cycles after its acceptance). A new model
+that is taken during a blend restarts the 64-bin blend with its own seed at
+the first bin after its own computation ends. A skipped re-seed leaves a blend
+in progress running.
