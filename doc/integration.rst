@@ -282,18 +282,16 @@ written as in release 1.0 (``tests/cases/handoff_views_write_timing_model.tcl``)
 Known limitations and open items
 --------------------------------
 
-The present layout, with the function mends of ``873334e`` and the top's
-clock ECO of ``c2a812a``, passes the sign-off at both levels. Release 1.1
-(``54a328f``) is the previous release, with the RTL from before those
+Release 1.2 (``b14d787``) carries the function mends of ``873334e`` and the
+top's clock ECO of ``c2a812a``. ``make signoff`` with the release bars
+passes at both levels on it, with every check of the project's own. Release
+1.1 (``54a328f``) is the previous release, with the RTL from before those
 mends. The README gives the state of every target, with the run of each
 figure. The open items that matter to you:
 
 - Static IR at 1.25 times the re-seed's peak, from a power run over the
   re-seed itself, is 1.22%, 1.26% and 1.63% on VDD, VDDS and VSS, within 3%
   (estimates on the SRAM's abstract model).
-- The sign-off runs of the present layout were made by hand in one build,
-  with the release bars at both levels; a clean-checkout ``make signoff``
-  has not run on it.
 - The lane's final netlist still holds the RVT and SLVT filler cells as
   instances without logic; OpenSTA reads them as black boxes.
 - The UPF gives both domains, their supply states and the clamps as existing

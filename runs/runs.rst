@@ -572,3 +572,15 @@ excluded. Sign-off figures stand in their own reports (``lane_signoff.rst``,
      - 5,744.1
      - the clamp-open flag on an earlier leaf, the north branch split by
        copy (``top_clock_eco.rst``)
+   * - ``b14d787``
+     - release 1.2: ``make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--release`` on
+       the build of the layouts of ``340c0af`` and ``c2a812a`` (all 18 flow
+       stages up to date)
+     - +4.7 / 0
+     - +2.3
+     - 0
+     - 0
+     - 40,708
+     - 5,749.6
+     - both levels SIGNOFF PASS with ``--release``; every own check passes;
+       1 h 44 min (``release_1_2.rst``)

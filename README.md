@@ -24,20 +24,19 @@ and power recovery after release 1.1 (the registers east of K on a tree of
 their own, hold repaired by class). The top's ECO at `c2a812a` then moved
 the power handshake's `clamp_open_active` flag to an earlier clock leaf and
 split the north copies' clock branch by copy (`runs/top_clock_eco.rst`).
-The lane passes its sign-off with `--release` (SIGNOFF PASS, 29 checks).
-The top passes its sign-off with `--record` (SIGNOFF PASS, 29 checks) and
-then with `--release` (SIGNOFF PASS, 30 checks, record among them): setup
-+4.7 ps at SS and hold +2.3 ps at FF, and every clock pin within the slew
-limit. Flat timing, clock slew, scan shift, four-state reset, 400G,
-SLVT, UPF and the hand-off views' comparison with flat timing pass on the
-same layout. These runs were made by hand in one build on this machine, not
-by `make signoff` from a clean checkout.
+Release 1.2 is commit `b14d787` (`runs/release_1_2.rst`). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it gave SIGNOFF PASS at
+both levels (the lane 29 checks, the top 30, record among them) and passed
+every own check: setup +4.7 ps at SS and hold +2.3 ps at FF at the top,
+every clock pin within the slew limit, and flat timing, clock slew, scan
+shift, four-state reset, 400G, SLVT, UPF and IR of both levels passing. The
+run reused the build that had made these layouts, whose 18 flow stages were
+up to date by their inputs' content. `make handoff` then passed on the same
+layout.
 
-Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`), signed off from a
-clean checkout with `--release` at both levels and every own check passing,
-with `make handoff` passing on its views. Its RTL is the one before these
-mends, so it is the previous release, and its figures are not those of the
-present layout. Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`).
+Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`). Its RTL is the
+one before these mends, and its figures are not those of the present
+layout. Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`).
 The lane's own picture is `runs/lane_floorplan.png`; `runs/top_final.png`
 and `runs/lane_final.png` draw every layer of release 1.1's layouts, framed
 on the die. doc/integration.rst tells a chip team how to place, supply,
@@ -68,7 +67,7 @@ power and IR figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (record included), after a run with `--record` | `runs/function_mends.rst`, `340c0af` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (record included) | `runs/release_1_2.rst`, `b14d787` (layout of `340c0af`) |
 | Lane setup at SS / hold at FF (sign-off) | 0 ps | +14.1 ps / +4.7 ps (estimates: SRAM paths) | `runs/function_mends.rst`, `340c0af` |
 | Lane static IR drop, VDD / VSS | 0.8% | 0.42% / 0.41% (estimate) | lane sign-off, `runs/function_mends.rst`, `340c0af` |
 | Lane power on the workload at TT | none | 42.7 mW, the SRAMs at 3 mW each (estimate) | lane sign-off, `runs/function_mends.rst`, `340c0af` |
@@ -81,8 +80,8 @@ power and IR figures.
 | Top at global route, repaired, setup / hold | 0 ps | -29.9 ps (the pool's report stores) / +4.5 ps | `runs/runs.rst`, `340c0af` |
 | Top final after the ECO (flow's extraction), setup at SS / hold at FF | 0 ps | +4.7 ps / +2.3 ps, the second round not needed | `runs/top_clock_eco.rst`, `c2a812a` |
 | Top detailed route | 0 markers | 0 after the route, 0 after the ECO's route | `runs/top_clock_eco.rst`, `c2a812a` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (record, DRC, LVS by tracing, routing, electrical, ir, levels and goals among them), after a run with `--record` | `runs/top_clock_eco.rst`, `c2a812a` |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | not run for the present layout (its sign-off runs and checks ran by hand in one build, see the records); release 1.1 passed from a clean clone (`runs/release_1_1.rst`, `54a328f`) | `runs/top_clock_eco.rst`, `c2a812a` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (record, DRC, LVS by tracing, routing, electrical, ir, levels and goals among them) | `runs/release_1_2.rst`, `b14d787` (layout of `c2a812a`) |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS and the project's own checks passing | PASS with `--release`: both levels SIGNOFF PASS and every own check passing, 1 h 44 min on the build of these layouts (all 18 flow stages up to date) | `runs/release_1_2.rst`, `b14d787` |
 | Top setup and hold, every mode and corner (sign-off) | 0 ps | `slack` 63 of 63: setup +4.7 ps at SS, hold +2.3 ps at FF (estimates: SRAM paths in the lanes' views) | `runs/top_clock_eco.rst`, `c2a812a` |
 | Top clocks: port skew and clock pins (sign-off) | 50 ps, 60 ps at TT | `clocks` 24 of 24: port skew 29.2 ps at most (`u_decode/word_sop`, SS), worst clock pin 26.0 ps at TT | `runs/top_clock_eco.rst`, `c2a812a` |
 | Top electrical (sign-off) | 320 ps slew | `electrical` 19 of 19: worst slew 294.5 ps at SS, worst load 19.4 fF | `runs/top_clock_eco.rst`, `c2a812a` |
@@ -92,7 +91,7 @@ power and IR figures.
 | IR drop of both levels per rail at 1.25 times peak, VDD / VDDS / VSS | 3% | 1.22% / 1.26% / 1.63% (estimate) | `make ir-maps`, `runs/ir_both_levels.rst`, `c2a812a` |
 | Flat timing, SS setup / hold, FF hold, every mode | 0 ps | PASS in 6 of 6 runs, on the sign-off's parasitics: SS setup +4.7 ps (func800, func400; shift +641.9 ps), SS hold +19.3 ps, FF hold +2.3 ps in every mode | `make flat-timing`, `c2a812a` |
 | Clock slew at every tree pin, every mode and corner | lane pins at the views' edge (70/47/35 ps), other pins 60 ps at TT scaled | PASS in 9 of 9 runs, on the sign-off's parasitics: worst `u_lane5/clk_dsp` 62.1 ps against 70.0 ps at SS, `clkkeep_07993/A` 41.4 ps against 46.6 ps at FF | `make clock-slew`, `c2a812a` |
-| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | PASS: every port of both levels, in all nine pairs of views, 0 ports more than 2 ps optimistic | `make handoff`, `c2a812a` |
+| Hand-off timing views against flat timing of the same layout | no port more than 2 ps optimistic, every mode, corner and check | PASS: every port of both levels, in all nine pairs of views, 0 ports more than 2 ps optimistic | `make handoff` after release 1.2's `make signoff`, `runs/release_1_2.rst`, `b14d787` |
 | SLVT share, top routed | at most 35% | 16.8% of cells | `make vt-util`, `c2a812a` |
 | Four-state reset of the final top with eight lanes, and of the lane | no unknown control output | none in 500 cycles, both | `make reset-x`, `c2a812a` |
 | Scan shift through the final lane / top | every chain, in order | lane: 4 chains, PASS; top: 37 chains, PASS | `make scan-sim`, `c2a812a` |
@@ -110,9 +109,9 @@ power and IR figures.
 
 Closed: the specification, reference model and RTL of both levels with the
 function mends; the bench with its coverage and mutant bars at both levels,
-a test for each mend that failed on the RTL before it; the lane's layout,
-signed off with `--release`; the top's layout with the clock ECO, signed
-off with `--record` and then with `--release`; flat timing in every mode and corner,
+a test for each mend that failed on the RTL before it; the lane's layout
+and the top's layout with the clock ECO, signed off with `--release` by
+`make signoff` from a clean checkout of release 1.2; flat timing in every mode and corner,
 the clock slew at every tree pin, the scan shift through every chain, the
 four-state reset and the 400G simulations of the final netlists; the SLVT
 share and utilization; the UPF's names resolved in the final netlist
@@ -121,9 +120,11 @@ hand-off views and their comparison with flat timing.
 
 Open:
 
-- No clean-checkout `make signoff` has run on the present layout; its
-  sign-off runs and checks were made by hand in one build
-  (`runs/top_clock_eco.rst`).
+- Release 1.2's `make signoff` reused the build of its layouts. Both
+  levels were last rebuilt from an empty build at `340c0af`. The top's ECO
+  and final stages ran on that build at `c2a812a`, and again in a scratch
+  build at `b14d787` with the same DEF and netlist byte for byte
+  (`runs/release_1_2.rst`).
 - The area and power recovery after release 1.1 is carried in this layout
   (40,708 top cells against release 1.1's 43,893, 5,749.6 against 5,974.0
   um2, leakage 0.125 against 0.121 mW); a Vt swap by slack is not in the
@@ -149,7 +150,7 @@ time to `build/stage_times.txt`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The landing checks, and the test command: the lock, the top-level bench with its coverage and mutants at both levels, the unit benches, the lane's flow through placement, `signoff run --early` at both levels, and the floorplan target check. `.ci/run` calls it step by step. |
+| `make ci` | The landing checks, and the test command: the lock, the top-level bench with its coverage and mutants at both levels, the unit benches, the lane's flow through placement, `signoff run --early` at both levels, and the floorplan target check. `.ci/run` calls its steps in three groups side by side, the top's bench, the lane's bench with the unit benches, and the flow, in about 30 minutes. |
 | `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement of one level. |
 | `make lane-views` | The lane's clock tree, routing, ECO, final database, GDS and its timing views, one corner a session. |
 | `make top-final` | The top's clock tree, routing, ECO, final database and GDS on the lane's views. The ECO's first round moves the clamp-open flag to an earlier leaf and splits the north copies' clock branch by copy, and both rounds buffer the clock pins whose slew is over the limits of `make clock-slew` on the extracted wires. `ECO_EDITS=eco/FILE.tcl` adds a functional or metal-only change to the ECO stage. |
