@@ -241,6 +241,10 @@ PICTURES := $(BUILD)/pictures
 PICTURE_LEFS := $(subst $(space),$(comma),$(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef))
 
+# Every layer of both final layouts (scripts/layout_picture.py), which needs
+# the technology LEF for the layers' names
+LAYER_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PICTURE_LEFS)
+
 .PHONY: pictures
 pictures: lane-final top-final
 	mkdir -p $(PICTURES)
@@ -249,3 +253,7 @@ pictures: lane-final top-final
 	klayout -zz -r scripts/floorplan_picture.py -rd design=$(TOP_FINAL)/equ_top.def \
 	  -rd lefs=$(PICTURE_LEFS),$(LANE_ROUTED_VIEWS)/equ_lane.lef -rd block=equ_lane -rd block_def=$(LANE_FINAL)/equ_lane.def \
 	  -rd out=$(PICTURES)/equ_top.png
+	klayout -zz -r scripts/layout_picture.py -rd design=$(LANE_FINAL)/equ_lane.def -rd lefs=$(LAYER_LEFS) \
+	  -rd out=$(PICTURES)/equ_lane_layers.png
+	klayout -zz -r scripts/layout_picture.py -rd design=$(TOP_FINAL)/equ_top.def \
+	  -rd lefs=$(LAYER_LEFS),$(LANE_ROUTED_VIEWS)/equ_lane.lef -rd out=$(PICTURES)/equ_top_layers.png

@@ -38,7 +38,7 @@ Release 1.1 is commit `54a328f` (`runs/release_1_1.rst`). Its RTL is the
 one before these mends, and its figures are not those of the present
 layout. Release 1.0 is commit `021e3f2` (`runs/release_1_0.rst`).
 The lane's own picture is `runs/lane_floorplan.png`; `runs/top_final.png`
-and `runs/lane_final.png` draw every layer of release 1.1's layouts, framed
+and `runs/lane_final.png` draw every layer of release 1.2's layouts, framed
 on the die. doc/integration.rst tells a chip team how to place, supply,
 clock, test and time the block, and which hand-off views `make handoff`
 builds.
@@ -158,7 +158,7 @@ time to `build/stage_times.txt`.
 | `make bench-top`, `make bench-lane` | The bench, its coverage and its mutants at one level. |
 | `make signoff` | Both levels to GDS, the whole sign-off of the lane and then of the top, and the checks of `make post`: those on the final netlists (scan shift, four-state reset, 400G simulation, SLVT share) beside the sign-off runs, those on the sign-off's results (flat timing, clock slew, IR) after them. Run it as `make -j4 signoff JOBS=12` (four targets side by side, twelve jobs a sign-off run); `SIGNOFF_FLAGS=--release` gives the sign-off runs the release bars. |
 | `make post` | The project's own checks on the final netlists and databases, each of which fails the target: scan shift through every chain, the four-state reset simulation, the 400G simulation with lanes 4 to 7 unknown, flat timing of the whole hierarchy in every mode at SS and FF, the SLVT share and utilization, the IR drop of both levels per rail at 1.25 times peak (`make ir-total-reseed`: the lane's own power and IR run over its first re-seed, then the sum) with its maps, and the slew at every pin of the top's clock trees. `make ir-total` gives the earlier upper-bound estimate. |
-| `make pictures` | Floorplan pictures of both final layouts in `build/pictures/` (lanes, SRAMs, cells, clock tree and K, one layer each), as committed in `runs/`. |
+| `make pictures` | Floorplan pictures of both final layouts in `build/pictures/` (lanes, SRAMs, cells, clock tree and K, one layer each), and pictures of every layer of them, as committed in `runs/`. |
 | `make handoff` | The hand-off views in `build/handoff/` (merged GDS, LEF, a late and an early Liberty view for each mode and corner of both levels, netlists, SPEF, SDC, UPF) and their checks, among them the comparison of every port's slack from the views with flat timing of the same layout; `make handoff-cases` shows each check fail on a bad input, views written as in release 1.0 among them. |
 | `make bumps` | The top's bump list for the IR analysis, from its floorplan. |
 
